@@ -1,0 +1,212 @@
+Interface specification
+=======================
+
+This is what the tracker shows at its ports and registers. The function
+behind it is in the Specification. A testbench that drives the ports as
+given here and compares the records with the reference model needs nothing
+else.
+
+Ports
+-----
+
+Every output comes straight from a flop. Inputs and outputs are timed
+against their own clock, with the budgets of the Specification's limits.
+
+================== ===== ========= ======= ====================================================
+Port               Dir   Width     Clock   Function
+================== ===== ========= ======= ====================================================
+``clk``            in    1                 Core clock, 155 MHz
+``rst_n``          in    1         async   Core reset, active low
+``hclk``           in    1                 Fabric clock, 50 MHz
+``hresetn``        in    1         hclk    Fabric reset, active low, released on an hclk edge
+``bf_tdata``       in    128       clk     Eight samples, lane l in bits 16l+15 to 16l
+``bf_tvalid``      in    1         clk     Beat valid
+``bf_tlast``       in    1         clk     Last beat of the ping
+``bf_tready``      out   1         clk     Beat accepted when valid and ready are high
+``rec_tdata``      out   128       clk     Record
+``rec_tvalid``     out   1         clk     Record valid
+``rec_tlast``      out   1         clk     Record of beam 1,023
+``rec_tready``     in    1         clk     Record accepted when valid and ready are high
+``ahb_sel``        in    1         hclk    HSEL
+``ahb_addr``       in    8         hclk    HADDR, byte address
+``ahb_trans``      in    2         hclk    HTRANS
+``ahb_write``      in    1         hclk    HWRITE
+``ahb_size``       in    3         hclk    HSIZE
+``ahb_wdata``      in    32        hclk    HWDATA
+``ahb_ready``      in    1         hclk    HREADY, the bus's ready
+``ahb_rdata``      out   32        hclk    HRDATA
+``ahb_readyout``   out   1         hclk    HREADYOUT
+``ahb_resp``       out   1         hclk    HRESP, always OKAY (0)
+``irq``            out   1         hclk    Interrupt, high while an enabled status bit is set
+``scan_en``        in    1                 Scan shift enable; also opens every clock gate
+``scan_mode``      in    1                 Holds the core reset synchronizer released
+``scan_in``        in    16                Chain inputs, 0 to 14 on clk, 15 on hclk
+``scan_out``       out   16                Chain outputs
+================== ===== ========= ======= ====================================================
+
+Streams
+-------
+
+Both streams follow AXI4-Stream. ``bf_tready`` is low while the core is
+in reset, and from the beat after a ping's last beat until that ping's
+last record has been accepted. ``rec_tvalid`` is low in reset. A record,
+once valid, is held until accepted. Backpressure on ``rec_tready`` stalls
+the whole vote. Beat framing and the dropping of beats after a ping without
+``bf_tlast`` are given in the Specification, Beam grid and ping.
+
+Record format
+~~~~~~~~~~~~~
+
+Entry ``i`` of the record describes entry ``i`` of the beam's peak list
+(i = 0 to 5; entries K and up are 0 when K is below 6).
+
+=============== =====================================================
+Bits            Field
+=============== =====================================================
+15i+11 : 15i    range of entry i, 0 for an invalid entry
+15i+14 : 15i+12 class of entry i
+105 : 90        seabed estimate after the update (12.4)
+113 : 106       confidence after the update
+123 : 114       beam index ``32 * e + a``
+124             first-return flag of the beam's list
+127 : 125       0
+=============== =====================================================
+
+======= ============================================================
+Class   Meaning
+======= ============================================================
+0       no peak (invalid entry)
+1       peak, not consistent
+2       consistent, neither bottom nor obstacle
+3       obstacle: consistent and below the gate
+4       bottom: the first consistent peak inside the gate
+======= ============================================================
+
+Host bus
+--------
+
+The slave follows AHB-Lite. A transfer is taken in its address phase when
+``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Every access is
+treated as a 32-bit word access at ``ahb_addr[7:2]``, whatever
+``ahb_size`` says. Transfers complete with no wait state, except a read
+whose address phase meets the data phase of a write: that read gets one
+wait state, so that it returns the value after the write, whatever the
+two addresses. ``ahb_resp`` is always OKAY. Addresses that are not in the
+table read as 0 and ignore writes.
+
+Registers
+~~~~~~~~~
+
+========= ============= ====== ======== ===============================================
+Offset    Name          Access Reset    Fields
+========= ============= ====== ======== ===============================================
+0x00      CONTROL       W      0        bit 0 APPLY, bit 1 CLEAR; reads as 0
+0x04      STATUS        R      0        bit 0 BUSY: a settings handshake is in flight
+0x08      IRQ_STATUS    R/W1C  0        bit 0 PING_DONE, bit 1 FRAMING_ERROR,
+                                        bit 2 APPLY_IGNORED, bit 3 LENGTH_REFUSED
+0x0C      IRQ_ENABLE    RW     0        bits 3:0, one for each IRQ_STATUS bit
+0x10      BEAM_LENGTH   RW     256      bits 12:0 N, 64 to 4,096
+0x14      DETECTION     RW     0x00100030 bits 7:0 factor (unsigned 4.4),
+                                        bits 31:16 hysteresis
+0x18      VOTE          RW     0x00030804 bits 7:0 base, bits 15:8 slope,
+                                        bits 21:16 vote minimum
+0x1C      SEABED        RW     0x10202040 bits 11:0 gate half-width, bits 14:12 k,
+                                        bits 23:16 rise, bits 31:24 decay
+========= ============= ====== ======== ===============================================
+
+Bits that the table does not name read as 0.
+
+* CONTROL. A write with APPLY set loads the settings copy from BEAM_LENGTH,
+  DETECTION, VOTE and SEABED, together with the CLEAR bit of the same
+  write, and starts the handshake. A write with CLEAR set and APPLY clear
+  does nothing.
+* APPLY while BUSY is ignored: the copy is unchanged, and APPLY_IGNORED is
+  set.
+* BEAM_LENGTH. A write of a value below 64 or above 4,096 is refused: the
+  register keeps its value, and LENGTH_REFUSED is set.
+* IRQ_STATUS. Writing 1 clears a bit. When a clear and a new event meet in
+  one cycle, the event wins and the bit stays set.
+* ``irq`` is a flop that is high in the cycle after any bit of
+  ``IRQ_STATUS & IRQ_ENABLE`` is set.
+* The setting registers may be written at any time. A write during a
+  handshake does not change the copy in flight.
+
+Settings handshake
+~~~~~~~~~~~~~~~~~~
+
+The copy has no reset and never changes while the request is high. The
+core captures it on the synchronized request, into its pending set, and
+raises the acknowledge. BUSY is high from the APPLY until the fabric sees
+the acknowledge fall. At the first beat of each ping the core copies the
+pending set into its active set, and if a clear was carried since the last
+ping, it starts the clear sweep then. Two sets that both arrive before a
+ping's first beat leave the later one.
+
+Events
+~~~~~~
+
+PING_DONE is raised when a ping's last record is accepted. FRAMING_ERROR
+is raised at an early ``bf_tlast``, and at the last beat of a ping by
+count when it lacks ``bf_tlast``. An event that occurs while its
+handshake is busy is held and sent once the handshake is idle, so two
+events of a kind that meet are reported as one.
+
+Meeting requests
+----------------
+
+Where two requests can meet on one resource, the outcome is fixed as
+follows.
+
+=========================================== ===============================================
+Case                                        Outcome
+=========================================== ===============================================
+Peak-list writes against vote reads         Never meet: the vote starts after the last
+                                            group's writes, and ``bf_tready`` stays low
+                                            until the vote ends
+Lanes l and l + 4 writing one bank          Consecutive cycles, l first
+Seabed read against seabed write            Never in one bank: the write of beam b is at
+                                            the read of beam b + 5
+Clear sweep against the vote                The sweep runs during detection; the vote
+                                            waits for it
+Host clear requested during a vote          Waits for the next ping's first beat
+APPLY against a handshake in flight         APPLY ignored, APPLY_IGNORED set
+Settings arriving during a ping             Used from the next ping's first beat
+IRQ_STATUS clear against an event           Event wins
+Read after a write on the bus               One wait state; the read sees the write
+Event against a reset of either side        Can be lost, never created or repeated
+=========================================== ===============================================
+
+Resets
+------
+
+Each reset must be held low for at least 100 ns (five ``hclk`` cycles),
+with both clocks running. That covers the two synchronizer stages on each
+side and the three-cycle turn of each handshake, so that every request and
+acknowledge across the boundary is low, or settled, when the reset ends.
+
+``rst_n`` alone:
+
+* Clears the core: counters, lanes' control, the vote, the output stage
+  and the pending and active settings (to the reset values of the
+  registers). ``bf_tready`` and ``rec_tvalid`` are low until the reset
+  synchronizer releases the core, two ``clk`` cycles after ``rst_n``
+  rises.
+* Starts the 256-cycle clear sweep of the seabed memory.
+* An event in flight to the fabric can be lost. A settings handshake in
+  flight completes after the reset, and its set becomes the pending set.
+* The fabric side, its registers and ``irq`` are untouched.
+
+``hresetn`` alone:
+
+* Clears the registers to their reset values, IRQ_STATUS and ``irq``
+  included. The settings copy keeps its value.
+* An event request that is high in the first ``hclk`` cycle after the
+  release is acknowledged without setting a status bit, so an event that
+  was reported before the reset is never reported twice. An event can be
+  lost this way, never created.
+* A settings handshake in flight may or may not deliver the copy to the
+  core. BUSY stays high after the release until the core's acknowledge has
+  fallen. The core, its settings and the streams are untouched.
+* A transfer in the first cycle after the release is served.
+
+Both together return the whole block to its reset state.

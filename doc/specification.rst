@@ -1,0 +1,416 @@
+Bottom and obstacle tracker specification
+=========================================
+
+The tracker takes the beamformer's range samples for one ping, finds the
+peaks of every beam with eight CFAR lanes, keeps each beam's strongest
+peaks in the peak-list memory, and then votes over the 32 x 32 beam grid,
+one beam per cycle. The vote decides which peaks agree with their
+neighbours, picks the seabed return inside a gate around last ping's
+estimate, reports the nearer consistent peaks as obstacles, updates the
+seabed memory and sends one 128-bit record per beam. It is one flat block,
+``bottom_tracker``, in IHP SG13G2 at 155 MHz (6.45 ns), with twelve kit
+SRAMs.
+
+This document is the plan: the function, the units, clocks and resets, the
+floorplan and the budgets. What is seen at the ports and registers,
+including the record format, is given in the Interface specification, and
+the review of the plan in the Design review.
+
+K, the number of peaks kept per beam, is a parameter of the top. It is 6
+(see Sizes), and every figure below is for K = 6.
+
+Beam grid and ping
+------------------
+
+A beam is identified by its elevation row ``e`` (0 to 31) and azimuth
+``a`` (0 to 31). Its index is ``beam = 32 * e + a``. A beam has ``N``
+range samples (``N`` from the BEAM_LENGTH register, 64 to 4,096), each an
+unsigned 16-bit magnitude ``x[r]`` at range ``r`` = 0 to N - 1.
+
+A ping is ``128 * N`` beats of the input stream. Each beat carries one
+sample for each of eight lanes, lane ``l`` in ``bf_tdata[16*l+15:16*l]``.
+Beat ``b`` of a ping (counted from 0) belongs to group ``g = b / N`` and
+carries sample ``s = b % N``. Group ``g`` holds azimuth ``a = g / 4`` and
+the rows ``e = 8 * (g % 4) + l`` for lanes ``l`` = 0 to 7.
+
+A ping has two phases that never overlap.
+
+1. Detection. The input accepts one beat per cycle with no bubble at group
+   boundaries. The lanes test every cell, find peaks, and build each beam's
+   list of peaks. The eight lists of a group are written into the
+   peak-list memory shortly after the group's last beat.
+2. Voting. After the last beat the lanes drain and the last group's lists
+   are written. ``bf_tready`` stays low from the beat after the ping's last
+   beat until the ping's last record (``rec_tlast``) has been accepted. The
+   vote walks the grid in raster order (row, then azimuth), one beam per
+   cycle, and each beam's record leaves on the record stream.
+
+Framing. ``bf_tlast`` marks the last beat of a ping, and the input realigns
+on it:
+
+* A beat with ``bf_tlast`` before the count's end (an early ``bf_tlast``)
+  ends the ping without a vote. No record is sent, and the next beat is
+  the first of a new ping.
+* A ping whose last beat by count (``b = 128 * N - 1``) has no ``bf_tlast``
+  is voted as usual. After its vote, beats are accepted and dropped up to
+  and including the next beat with ``bf_tlast``.
+
+Both cases raise the framing-error event. The settings in force for a ping
+are taken at its first beat (see Settings).
+
+Detection
+---------
+
+Each lane handles one beam at a time and sees its samples in range order.
+
+Window and sums
+~~~~~~~~~~~~~~~
+
+The cell under test at range ``r`` has 2 guard cells on each side, a
+lagging window of the 16 cells ``x[r-18]`` to ``x[r-3]`` and a leading
+window of the 16 cells ``x[r+3]`` to ``x[r+18]``. A cell is tested only
+when both windows lie inside its beam, that is for ``18 <= r <= N - 19``.
+The lane's window is a 37-stage shift register that runs straight across
+group and ping boundaries, and never flushes, because an untested cell
+never uses a sample of another beam.
+
+``S_lag`` and ``S_lead`` are the exact sums of the two windows, 20 bits
+each. The threshold is
+
+``T = (max(S_lag, S_lead) * factor) >> 8``
+
+with ``factor`` the unsigned 4.4 value of the DETECTION register. The
+product has 28 bits and is truncated once. (Since the mean is ``S / 16``
+and the factor has four fraction bits, this is the mean times the factor.)
+
+Peaks
+~~~~~
+
+With the hysteresis ``H`` from the DETECTION register, a tested cell is
+
+* above, when ``x[r] > T``;
+* low, when ``x[r] + H < T`` (computed in 21 bits, so without wrap).
+
+A cell that is neither continues whatever state the lane is in. The lane
+keeps a run flag and the run's best sample and range, and takes the tested
+cells of a beam in range order:
+
+1. Outside a run, an above cell starts a run with itself as best.
+2. Inside a run, a low cell ends the run and emits its best as a peak. A
+   cell that is not low replaces the best if it is strictly larger, so the
+   nearest of equal maxima is kept.
+3. After the last tested cell (``r = N - 19``) has been taken, a run that
+   is still open is ended and emits its best.
+
+The run flag is cleared at the beam's first tested cell, so a beam never
+inherits a run from the one before.
+
+Log amplitude
+~~~~~~~~~~~~~
+
+A peak's amplitude ``v`` (its 16-bit sample) is kept as an 8-bit log2
+value ``{exponent, mantissa}``. The exponent is the position of the
+highest set bit of ``v`` (0 to 15). The mantissa is the four bits below
+that bit, truncated, with zeros shifted in when fewer than four bits lie
+below it: ``(v >> (exponent - 4)) & 15`` for exponents of 4 and more, and
+``(v << (4 - exponent)) & 15`` below. ``v = 0`` and ``v = 1`` both give 0.
+For example 1,000 (binary 11 1110 1000) gives exponent 9, mantissa 15,
+log amplitude 0x9F.
+
+Peak list
+~~~~~~~~~
+
+Each lane keeps up to K peaks of the current beam, in range order, as
+entries ``{valid, log amplitude, range}``. The valid entries are always
+entries 0 upwards, with no gap. A new peak always has the largest range so
+far, and is placed as follows.
+
+* With fewer than K entries, it is appended.
+* With K entries, the weakest entry is the one with the smallest log
+  amplitude, and among equal ones the one with the largest range. If the
+  new peak's log amplitude is strictly larger than the weakest's, the
+  weakest is removed, the entries after it move down by one, and the new
+  peak is appended. Otherwise the new peak is dropped.
+
+The first-return flag is set when the beam's first peak is placed, and is
+cleared for the rest of the beam when entry 0 is removed. So it says that
+entry 0 is the beam's first detection.
+
+Peak-list memory
+~~~~~~~~~~~~~~~~
+
+The list of a beam is one 128-bit word:
+
+============== ============================================
+Bits           Field
+============== ============================================
+21i+11 : 21i   range of entry i (i = 0 to 5)
+21i+19 : 21i+12 log amplitude of entry i
+21i+20         valid of entry i
+126            first-return flag
+127            0
+============== ============================================
+
+An invalid entry is all zeros, and so are the fields of entries K and up
+when K is below 6. The word of row ``e`` and azimuth ``a`` is in bank
+``e % 4`` at address ``(e / 4) * 32 + a``. A bank is two 256x64 macros,
+the low half of the word (bits 63:0) in the first and the high half in the
+second.
+
+The eight lists of group ``g`` are written once the group's last tested
+cell has passed the lane pipeline. Lanes 0 to 3 write banks 0 to 3 in one
+cycle and lanes 4 to 7 write them in the next.
+
+Voting
+------
+
+The vote takes the beams in raster order. For a centre beam ``(e, a)`` its
+neighbours are the eight beams ``(e + de, a + da)`` with ``de`` and ``da``
+in {-1, 0, 1}, not both zero. A neighbour outside the grid (a row or
+azimuth below 0 or above 31) has no peaks. There is no wrap.
+
+Tolerance and counts
+~~~~~~~~~~~~~~~~~~~~
+
+For each valid centre peak ``p`` at range ``r`` the tolerance is
+
+``tol = base + ((r * slope) >> 8)``
+
+with ``base`` and ``slope`` (8 bits each) from the VOTE register. The
+bounds are ``lo = max(r - tol, 0)`` and ``hi = min(r + tol, 8191)``, both
+13 bits. A neighbour peak at range ``q`` matches when it is valid and
+``lo <= q <= hi``. The count of ``p`` is the number of matching peaks over
+all eight neighbours (0 to 48, each neighbour peak counted once). ``p`` is
+consistent when its count is at least the vote minimum (VOTE register).
+
+Gate, bottom and obstacles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam has a seabed estimate ``s`` (unsigned 12.4 fixed point, 16
+bits) and a confidence ``c`` (8 bits) in the seabed memory. The gate
+half-width ``G`` (12 bits) is in the SEABED register. Let
+``m = s >> 4``, the estimate's whole part.
+
+* With ``c > 0`` a peak at range ``r`` is inside the gate when
+  ``r + G >= m`` and ``r <= m + G``, and below the gate when
+  ``r + G < m``.
+* With ``c = 0`` the beam has no prior estimate. The gate is then open:
+  every peak is inside it and none is below it.
+
+The bottom is the first consistent peak, in range order, that is inside
+the gate. An obstacle is a consistent peak below the gate. This rule is
+the same whether or not a bottom is found. When there is a bottom, every
+consistent peak nearer than it lies below the gate, since the bottom is
+the first consistent peak inside it. When there is none, because a wall
+hides the seabed for example, the consistent peaks short of the gate are
+still reported. Consistent peaks beyond the gate, or inside it after the
+bottom, are neither.
+
+For example, with ``s = 200 << 4``, ``c = 20`` and ``G = 10``, a beam whose
+only consistent peak is at range 80 has no bottom, and the peak at 80 is
+an obstacle.
+
+Seabed update
+~~~~~~~~~~~~~
+
+With ``k`` (3 bits), ``rise`` and ``decay`` (8 bits each) from the SEABED
+register, and the bottom at range ``r_b``:
+
+* Bottom found and ``c > 0``:
+  ``s' = s + (((r_b << 4) - s) >>> k)``, where the difference is signed
+  and the shift is arithmetic, so the result is rounded toward minus
+  infinity. ``c' = min(c + rise, 255)``.
+* Bottom found and ``c = 0``: ``s' = r_b << 4``, ``c' = min(rise, 255)``.
+* No bottom: ``s' = s``, ``c' = max(c - decay, 0)``.
+
+The update never overflows, since ``s'`` lies between ``s`` and
+``r_b << 4``. A beam whose confidence has decayed to zero has an open gate
+again at the next ping, and is reacquired from its next bottom.
+
+Seabed memory
+~~~~~~~~~~~~~
+
+The word of a beam is ``{8'b0, c[7:0], s[15:0]}`` in bank ``beam % 4`` at
+address ``beam / 4``. A clear writes zero to every word of the four banks
+in a 256-cycle sweep. It is started by the release of the core reset, and
+by a host clear request, which waits for the next ping's first beat. The
+vote never starts before a sweep has finished, which it always has, since
+a ping that is voted has at least 8,192 beats.
+
+Record
+~~~~~~
+
+Each beam gives one 128-bit record, in raster order, with ``rec_tlast`` on
+beam 1,023. It carries the class and range of each list entry, the
+updated estimate and confidence, the beam index and the first-return flag
+(Interface specification, Record format).
+
+Settings
+--------
+
+The host writes the settings on ``hclk`` and then sets APPLY. The settings
+are loaded into a fabric-side copy, and a four-phase handshake carries the
+copy into the core, where it becomes the pending set. At a ping's first
+beat the core takes the pending set as the active set, which holds for the
+whole ping and its vote. So every ping uses exactly one set, and a set
+applied during a ping takes effect at the next one. A clear requested with
+the APPLY is carried in the same handshake. Reset values and fields are in
+the Interface specification, Registers.
+
+Units
+-----
+
+One module per file. Storage is for K = 6.
+
+==================== ======================================================= ======================
+Module               Function                                                Main storage
+==================== ======================================================= ======================
+``bottom_tracker``   Top: wiring, reset synchronizer, scan ports
+``tracker_pkg``      Settings type and reset values
+``stream_input``     Input register, sample, group and ping counters,        about 160 flops
+                     framing, drain, ``bf_tready``
+``cfar_lane`` (x8)   Window, sums, threshold, peaks, log amplitude, K-best   37 x 16 window, about
+                     list                                                    880 flops each
+``peak_writer``      Writes a group's eight lists into the four banks in
+                     two cycles
+``peak_bank`` (x4)   Two 256x64 macros, their read registers                 128 read flops
+``vote_sequencer``   Raster order, bank rotation, read issue, stall, vote
+                     start and end
+``vote_window``      3 x 3 window of lists, tolerance bounds of the centre   1,134 + 156 flops
+``vote_counter``     288 range comparisons, counts, consistency              288 + 48 flops
+``bottom_picker``    Gate test, bottom, obstacles, seabed update, record
+``seabed_store``     Four 256x32 banks, read, write, clear sweep             96 read flops
+``record_output``    Output register and two-entry skid buffer, stall        384 flops
+``host_registers``   AHB-Lite slave, registers, settings copy, interrupt     about 500 flops
+``settings_crossing`` Settings handshake into ``clk``, pending and active
+                     sets, clear request
+``event_crossing``   Events into ``hclk`` by four-phase handshake
+``sram_256x64``,     Wrappers of the kit's cells
+``sram_256x32``,
+``clock_gate``,
+``sync_cell``,
+``reset_sync``
+==================== ======================================================= ======================
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The input register takes a beat when ``bf_tvalid`` and ``bf_tready`` are
+high. The lanes then advance once for each beat in the input register, and
+six more times after a ping's last beat (the drain), and hold otherwise.
+After the window stage the lane pipeline is at most six stages deep: sums,
+the greater sum, the product, the compare and run rule, the log amplitude,
+and the list. A lane's list word stays valid from its ``list_ready`` pulse
+until the next beam's first tested cell reaches the list, at least 30
+cycles later, which covers the two write cycles.
+
+Vote pipeline
+~~~~~~~~~~~~~
+
+T is the edge at which the banks sample the address of the right-hand
+neighbour column ``a + 1`` of centre ``(e, a)``. Rows ``e - 1``, ``e`` and
+``e + 1`` lie in three different banks, so one read per bank serves a
+column. The read stream takes the columns of row 0, then of row 1 and so
+on, and one more drain slot after the last: 1,025 issue cycles. For
+``a = 31`` the right-hand column slot holds the next row's first column,
+which is masked for the current centre. Each column is rotated into window
+rows when it is captured, using the row it was read for. Neighbours off
+the grid are masked at the comparators from the centre's own row and
+azimuth, not at capture.
+
+========= ==================================================================
+Edge      Stage
+========= ==================================================================
+T         Read of column ``a + 1`` in rows ``e - 1``, ``e``, ``e + 1`` issued
+T + 1     Read registers at the macro pins capture the three words
+T + 2     Window holds columns ``a - 1``, ``a``, ``a + 1``, with the centre
+          bounds computed while column ``a`` was on the right; seabed read of
+          the centre issued
+T + 3     288 match bits (6 centre peaks x 48 neighbour peaks); seabed word
+          captured
+T + 4     Counts and consistent flags; gate flags
+T + 5     Bottom and obstacles chosen
+T + 6     Estimate and confidence updated, record assembled
+T + 7     Record in the output register; seabed write of the centre issued
+T + 8     Record accepted
+========= ==================================================================
+
+The latency is 8 cycles against the limit of 10. The seabed write of beam
+``b`` happens at the edge of the read of beam ``b + 5``, which is never in
+the same bank, since 5 is not a multiple of 4. A record is pushed into
+the output stage when the pipeline advances. The output stage has an
+output register and a two-entry skid buffer, and drives a registered
+stall when the skid buffer holds a record. The stall turns off the vote
+pipeline's clock gates, so the whole pipeline, the macro accesses
+included, stops together and the read-to-write distance is kept. An
+assertion in the RTL checks the 10-cycle bound for every beam.
+
+Throughput
+~~~~~~~~~~
+
+For the throughput case (N = 256, source and sink never stall):
+
+======================================================= =======
+Step                                                    Cycles
+======================================================= =======
+Input register                                          1
+Detection, 128 groups of 256 beats                      32,768
+Lane drain after the last beat                          6
+Last group's peak-list writes                           2
+Vote issue, 1,024 beams and one drain slot              1,025
+Vote pipeline to the last record accepted               8
+Total, first beat accepted to last record accepted      33,810
+======================================================= =======
+
+That leaves 190 cycles of the 34,000-cycle limit. A bubble at each group
+or row would cost 128 or 32 cycles, so neither is allowed. The testbench
+prints ``FIGURE ping_cycles N`` for this case.
+
+Clocks, resets and modes
+------------------------
+
+========= ====== =========== =========== ==============================
+Clock     Port   Functional  Scan shift  Setup and hold uncertainty
+========= ====== =========== =========== ==============================
+Core      clk    6.45 ns     40 ns       190 ps, 50 ps
+Fabric    hclk   20 ns       40 ns       600 ps, 50 ps
+========= ====== =========== =========== ==============================
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_en = 0``,
+``scan_mode = 0``) and ``shift`` (both 1). Capture uses ``scan_en = 0`` and
+``scan_mode = 1``.
+
+``rst_n`` is asserted asynchronously and released through a
+``reset_sync`` on ``clk``. ``hresetn`` is used as AHB-Lite defines it: it
+may be asserted at any time and is released on an ``hclk`` edge, so the
+fabric flops take it directly and its release is timed against ``hclk``
+like any bus input. A transfer in the first cycle after the release is
+served.
+
+Crossings. The settings copy crosses by a four-phase request and
+acknowledge. Each event (ping done, framing error) crosses by its own
+four-phase handshake, raised only by a new event. Every synchronizer has
+two stages and no reset, so it follows the other side during a reset of
+its own. A side raises a new request only when it sees the acknowledge
+low. After ``hresetn`` is released, an event request that is already high
+in the first cycle is acknowledged without setting its status bit, since
+its event was reported before the reset or arrived during it. What each
+reset does alone, and its minimum length, is given in the Interface
+specification, Resets.
+
+Scan. Sixteen chains: fifteen on ``clk`` (about 720 flops each) and one
+on ``hclk`` (about 500), none over 1,000, stitched by location after
+placement. ``scan_en`` drives the test enable of every clock gate, so
+that capture uses the functional enables and a gate whose enable is stuck
+off is seen. ``scan_mode`` only holds the reset synchronizer released. No
+chain ends on a synchronizer's first stage.
+
+Clock gating is architectural. The input register (enabled by
+``bf_tvalid & bf_tready``), each lane, the vote pipeline, each macro pair
+with its read registers, the seabed store and the output have their own
+gate at the top of their subtree. The host registers and the settings copy
+are gated by their write strobes. Synthesis adds gates below these for
+other enabled registers. At least 95% of the flops sit behind a gate.
+Between pings every gate is off, so only the trunk up to the gates and
+the few free-running flops (synchronizers, reset flops, the bus address
+phase and the sequencers) are clocked.
