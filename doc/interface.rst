@@ -122,8 +122,9 @@ Bits that the table does not name read as 0.
   does nothing.
 * APPLY while BUSY is ignored: the copy is unchanged, and APPLY_IGNORED is
   set.
-* BEAM_LENGTH. A write of a value below 64 or above 4,096 is refused: the
-  register keeps its value, and LENGTH_REFUSED is set.
+* BEAM_LENGTH. Only bits 12:0 of a write are read. A value below 64 or
+  above 4,096 there is refused: the register keeps its value, and
+  LENGTH_REFUSED is set.
 * IRQ_STATUS. Writing 1 clears a bit. When a clear and a new event meet in
   one cycle, the event wins and the bit stays set.
 * ``irq`` is a flop that is high in the cycle after any bit of
@@ -193,7 +194,9 @@ acknowledge across the boundary is low, or settled, when the reset ends.
   rises.
 * Starts the 256-cycle clear sweep of the seabed memory.
 * An event in flight to the fabric can be lost. A settings handshake in
-  flight completes after the reset, and its set becomes the pending set.
+  flight completes after the reset. Its set becomes the pending set if the
+  core had not yet captured it. Otherwise the reset values replace it, and
+  the host must APPLY again. BUSY does not tell the two apart.
 * The fabric side, its registers and ``irq`` are untouched.
 
 ``hresetn`` alone:

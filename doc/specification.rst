@@ -181,7 +181,8 @@ bounds are ``lo = max(r - tol, 0)`` and ``hi = min(r + tol, 8191)``, both
 13 bits. A neighbour peak at range ``q`` matches when it is valid and
 ``lo <= q <= hi``. The count of ``p`` is the number of matching peaks over
 all eight neighbours (0 to 48, each neighbour peak counted once). ``p`` is
-consistent when its count is at least the vote minimum (VOTE register).
+consistent when its count is at least the vote minimum (VOTE register), so
+a vote minimum of 0 makes every valid peak consistent.
 
 Gate, bottom and obstacles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +194,7 @@ half-width ``G`` (12 bits) is in the SEABED register. Let
 
 * With ``c > 0`` a peak at range ``r`` is inside the gate when
   ``r + G >= m`` and ``r <= m + G``, and below the gate when
-  ``r + G < m``.
+  ``r + G < m``. These sums are 13 bits wide and never wrap.
 * With ``c = 0`` the beam has no prior estimate. The gate is then open:
   every peak is inside it and none is below it.
 
