@@ -187,23 +187,155 @@ module bottom_tracker
   );
 
   // Vote
-  vote_unit #(
-    .K (K)
-  ) u_vote (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .settings        (active_settings),
-    .clear_start     (clear_start),
-    .bank_write      (bank_write),
-    .bank_write_addr (bank_write_addr),
-    .bank_write_data (bank_write_data),
-    .lists_done      (lists_done),
-    .rec_tdata       (rec_tdata),
-    .rec_tvalid      (rec_tvalid),
-    .rec_tlast       (rec_tlast),
-    .rec_tready      (rec_tready),
-    .vote_done       (vote_done)
+  logic         pipe_clk;
+  logic         pipe_enable;
+  logic         sweep_busy;
+  logic         stall;
+  logic [3:0]   bank_read;
+  logic [3:0]   bank_capture;
+  logic [7:0]   bank_read_addr [4];
+  logic [127:0] bank_data [4];
+  logic [1:0]   rotation;
+  logic         seabed_read;
+  logic [9:0]   seabed_read_beam;
+  logic [9:0]   centre_beam;
+  logic [1:0]   seabed_select;
+  logic [9:0]   record_beam;
+  logic         record_push;
+  logic         column_read;
+  logic [9:0]   column_beam;
+
+  vote_sequencer u_sequencer (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .lists_done       (lists_done),
+    .sweep_busy       (sweep_busy),
+    .stall            (stall),
+    .pipe_clk         (pipe_clk),
+    .pipe_enable      (pipe_enable),
+    .bank_read        (bank_read),
+    .bank_capture     (bank_capture),
+    .bank_read_addr   (bank_read_addr),
+    .rotation         (rotation),
+    .seabed_read      (seabed_read),
+    .seabed_read_beam (seabed_read_beam),
+    .centre_beam      (centre_beam),
+    .seabed_select    (seabed_select),
+    .record_beam      (record_beam),
+    .record_push      (record_push),
+    .column_read      (column_read),
+    .column_beam      (column_beam)
   );
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    peak_bank u_bank (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .write      (bank_write[bank]),
+      .write_addr (bank_write_addr[bank]),
+      .write_data (bank_write_data[bank]),
+      .read       (bank_read[bank]),
+      .capture    (bank_capture[bank]),
+      .read_addr  (bank_read_addr[bank]),
+      .read_data  (bank_data[bank])
+    );
+  end
+
+  logic [K*21-1:0] window [3][3];
+  logic [11:0]     bound_low [K];
+  logic [12:0]     bound_high [K];
+  logic            first_return;
+
+  vote_window #(
+    .K (K)
+  ) u_window (
+    .clk          (pipe_clk),
+    .bank_data    (bank_data),
+    .rotation     (rotation),
+    .tol_base     (active_settings.tol_base),
+    .tol_slope    (active_settings.tol_slope),
+    .window       (window),
+    .bound_low    (bound_low),
+    .bound_high   (bound_high),
+    .first_return (first_return)
+  );
+
+  logic [K-1:0] voted;
+
+  vote_counter #(
+    .K (K)
+  ) u_counter (
+    .clk         (pipe_clk),
+    .window      (window),
+    .bound_low   (bound_low),
+    .bound_high  (bound_high),
+    .centre_beam (centre_beam),
+    .vote_min    (active_settings.vote_min),
+    .voted       (voted)
+  );
+
+  logic [23:0]  seabed_word;
+  logic [124:0] record;
+
+  bottom_picker #(
+    .K (K)
+  ) u_picker (
+    .clk          (pipe_clk),
+    .centre_list  (window[1][0]),
+    .first_return (first_return),
+    .seabed_word  (seabed_word),
+    .voted        (voted),
+    .record_beam  (record_beam),
+    .gate         (active_settings.gate),
+    .gain_shift   (active_settings.gain_shift),
+    .rise         (active_settings.rise),
+    .decay        (active_settings.decay),
+    .record       (record)
+  );
+
+  seabed_store u_seabed (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .clear_start (clear_start),
+    .pipe_enable (pipe_enable),
+    .read        (seabed_read),
+    .read_beam   (seabed_read_beam),
+    .read_select (seabed_select),
+    .write       (record_push),
+    .write_beam  (record[123:114]),
+    .write_word  (record[113:90]),
+    .read_word   (seabed_word),
+    .sweep_busy  (sweep_busy)
+  );
+
+  record_output u_output (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .push       (record_push),
+    .record     (record),
+    .stall      (stall),
+    .rec_tdata  (rec_tdata),
+    .rec_tvalid (rec_tvalid),
+    .rec_tlast  (rec_tlast),
+    .rec_tready (rec_tready),
+    .vote_done  (vote_done)
+  );
+
+  // Vote latency
+  // A record is accepted eight cycles after the read of its right-hand
+  // column whenever rec_tready is high from the cycle before the read to the
+  // acceptance. The bound in the specification's limits is ten.
+  logic core_in_reset;
+
+  assign core_in_reset = ~core_rst_n;
+
+  a_vote_latency: assert property (@(posedge clk) disable iff (core_in_reset)
+    $past(column_read, 8) && $past(rec_tready, 9) && $past(rec_tready, 8) && $past(rec_tready, 7)
+    && $past(rec_tready, 6) && $past(rec_tready, 5) && $past(rec_tready, 4) && $past(rec_tready, 3)
+    && $past(rec_tready, 2) && $past(rec_tready, 1) && rec_tready
+    |-> rec_tvalid && rec_tdata[123:114] == $past(column_beam, 8));
 
 endmodule
