@@ -1,0 +1,22 @@
+# Tool commands and options, included by the Makefile
+
+# Synthesis (gatesyn)
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIZE = gatesyn --run-record $(SYNTH_RUN)/run.json $(SYNTHESIS_SCRIPT)
+WRITE_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
+
+# Equivalence (eqcheck)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIVALENCE_RTL_JOB := tools/equivalence_rtl.job
+EQUIVALENCE_LAYOUT_JOB := tools/equivalence_layout.job
+EQUIVALENCE = eqcheck --config
+DROP_OUTPUT = tclsh tools/drop_output.tcl
+
+# Simulator (poppy)
+SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
+SIMULATE = poppy sim --top $(BENCH_TOP)
+
+# Placement and routing (laypnr); OpenROAD itself draws the pictures
+PNR := laypnr
+OPENROAD := openroad
