@@ -1,7 +1,7 @@
 # Layout from the synthesized netlist to the placed database
 
-PNR ?= openroad
-OPENROAD ?= openroad
+
+
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)

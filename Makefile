@@ -1,0 +1,135 @@
+# bottom_tracker: synthesis, layout, equivalence and simulation
+
+TOP := bottom_tracker
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Sources
+RTL := rtl/tracker_pkg.sv $(filter-out rtl/tracker_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/$(TOP).sdc
+
+# Kit views
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+include tools/tools.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: all synth equivalence sim FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and the words of its command, and is
+# rewritten only when they change, so that a stage is redone on new content, not on
+# new dates. $(1) lists the files and $(2) the words.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+# The run writes into run/, and the netlist is copied out only when its content
+# changed, so that the layout is not redone for a netlist that came out the same.
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_RUN := $(SYNTH_DIR)/run
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL) $(SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk,'$(SYNTHESIZE)' '$(SYNTHESIS_VERSION)')
+
+$(SYNTH_DIR)/synthesized: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_RUN)
+	mkdir -p $(SYNTH_RUN)
+	$(SYNTHESIZE) $(SYNTH_RUN) $(SDC) $(RTL) > $(SYNTH_RUN)/synthesis.log 2>&1 \
+		|| { tail -n 30 $(SYNTH_RUN)/synthesis.log; exit 1; }
+	cmp -s $(SYNTH_RUN)/$(TOP).v $(SYNTH_NETLIST) || cp $(SYNTH_RUN)/$(TOP).v $(SYNTH_NETLIST)
+	@cat $(SYNTH_RUN)/summary.txt
+	touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synthesized
+	@test -f $@ || cp $(SYNTH_RUN)/$(TOP).v $@
+
+synth: $(SYNTH_NETLIST)
+
+# Layout
+-include flow/flow.mk
+
+# Equivalence with the RTL
+# The synthesized netlist is proved against the RTL, and a later netlist (NETLIST,
+# by default the last one of the layout flow) against the synthesized one, register
+# by register. Each check refuses inputs reached through a link or lying in its own
+# folder, so it runs in the real build folder with its inputs one level below.
+EQ_DIR := $(BUILD)/equivalence
+EQ_REFERENCE := $(EQ_DIR)/reference/$(TOP).v
+EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+NETLIST ?= $(or $(FINAL_NETLIST),$(SYNTH_NETLIST))
+
+$(EQ_DIR)/reference/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL) tools/tools.mk,'$(WRITE_REFERENCE)' '$(SYNTHESIS_VERSION)')
+
+$(EQ_REFERENCE): $(EQ_DIR)/reference/inputs.sha256
+	$(WRITE_REFERENCE) --findings $@.findings -o $@ $(RTL) > $(@D)/reference.log 2>&1 \
+		|| { tail -n 30 $(@D)/reference.log; exit 1; }
+
+# $(1) is the folder of the check, $(2) its job and $(3) what it compares.
+define prove_equal
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" $(2) > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) job.yaml > check.log 2>&1 \
+		|| { tail -n 20 check.log; echo "equivalence of $(3): FAIL"; exit 1; }
+	@tail -n 1 $(1)/check.log
+	@echo "equivalence of $(3): PASS"
+endef
+
+equivalence: $(EQ_REFERENCE) $(SYNTH_NETLIST) $(NETLIST)
+	rm -rf $(EQ_DIR)/synthesis
+	mkdir -p $(EQ_DIR)/synthesis/in
+	cp $(EQ_REFERENCE) $(EQ_DIR)/synthesis/in/golden.v
+	cp $(EQ_REFERENCE).boxes $(EQ_DIR)/synthesis/in/golden.v.boxes
+	cp -r $(SYNTH_RUN)/hints $(EQ_DIR)/synthesis/in/hints
+	$(DROP_OUTPUT) $(SYNTH_NETLIST) $(EQ_DIR)/synthesis/in/netlist.v $(TOP) scan_out
+	$(call prove_equal,$(EQ_DIR)/synthesis,$(EQUIVALENCE_RTL_JOB),the RTL and $(SYNTH_NETLIST))
+ifneq ($(NETLIST),$(SYNTH_NETLIST))
+	rm -rf $(EQ_DIR)/layout
+	mkdir -p $(EQ_DIR)/layout/in
+	$(DROP_OUTPUT) $(SYNTH_NETLIST) $(EQ_DIR)/layout/in/golden.v $(TOP) scan_out
+	$(DROP_OUTPUT) $(NETLIST) $(EQ_DIR)/layout/in/netlist.v $(TOP) scan_out
+	$(call prove_equal,$(EQ_DIR)/layout,$(EQUIVALENCE_LAYOUT_JOB),$(SYNTH_NETLIST) and $(NETLIST))
+endif
+
+# Simulation of the top testbench
+# Each word of SIM_RUNS is one run, its plusargs joined by commas.
+SIM_DIR := $(BUILD)/sim
+BENCH_TOP := $(TOP)_tb
+BENCH := model/tracker_model.sv $(sort $(wildcard tb/*.sv))
+SIM_TESTS := workload stalls settings framing lengths edges seabed resets capture
+SIM_RUNS ?= $(foreach test,$(SIM_TESTS),+test=$(test),+seed=1)
+
+sim: $(CELL_MODELS) $(RTL) $(BENCH)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(RTL) $(BENCH) > $(SIM_DIR)/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+		name=$$(echo $$run | tr -d '+' | tr ',=' '_-'); \
+		plusargs=$$(echo $$run | tr ',' ' '); \
+		if $(SIMULATE) -f $(SIM_DIR)/files.f $$plusargs > $(SIM_DIR)/$$name.log 2>&1 \
+			&& [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+			echo "PASS $$plusargs"; \
+		else \
+			echo "FAIL $$plusargs ($(SIM_DIR)/$$name.log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+FORCE:
