@@ -415,3 +415,99 @@ other enabled registers. At least 95% of the flops sit behind a gate.
 Between pings every gate is off, so only the trunk up to the gates and
 the few free-running flops (synchronizers, reset flops, the bus address
 phase and the sequencers) are clocked.
+
+Ports
+-----
+
+The ports and their budgets are in the Interface specification, Ports.
+Every output comes straight from a flop, except ``ahb_resp``, which is
+tied to OKAY because the slave never answers with an error. Ports are
+driven by ``sg13g2_buf_2`` and loaded with 20 fF.
+
+Floorplan
+---------
+
+The die is a 4:3 rectangle whose core holds the cells and the macros at
+62% utilization. Data flows from west to east.
+
+::
+
+              north: scan ports
+  +--------------------------------------------------------------+
+  | lane 0 |      | bank 0 pair: macro, channel, macro | seabed 0,1   |
+W | lane 4 |      |                                    |              | E
+  | lane 1 | input| bank 1 pair                        |  vote window |
+bf| lane 5 |      |                                    |  comparators | rec
+  | lane 2 |      | bank 2 pair                        |  picker,     |
+  | lane 6 |      |                                    |  output      |
+  | lane 3 |      | bank 3 pair                        | seabed 2,3   |
+  | lane 7 |      |                                    |              |
+  |        host registers, crossings (south)                          |
+  +--------------------------------------------------------------+
+              south: ahb_*, irq, clocks, resets
+
+The peak-list macros form one column of four facing pairs in the middle of
+the die. In each pair the lower macro is mirrored (MX), so that both pin
+edges face a channel of 17 rows (64.3 um). The channel holds the bank's
+read registers, its write drivers and the hold delay cells. Macros are
+placed in R0 and MX only. The lane slices are stacked in bank order (0, 4,
+1, 5, 2, 6, 3, 7), so each pair of lanes sits beside the bank it writes,
+and each lane's sixteen input pins sit on the west edge at its slice. The
+vote unit is east of the column at its middle, where the four channels'
+read data meet. The seabed pairs sit in the north-east and south-east
+corners, and the output register and skid buffer sit at the east edge.
+
+The lane windows (37 stages x 16 bits, at a slot pitch of 19.2 um, about
+710 x 60 um per lane) and the vote window are placed in slots by our own
+script, which finds the registers by name and fixes them. Logic is placed
+around them. After routing every slot register must lie within 5 um of its
+slot, and the script writes the slice placement record.
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so
+signals cross them only on Metal5. The grid has Metal1 rails, TopMetal1
+straps at a 75.6 um pitch that carry the block's supply pins, and Metal5
+straps only over the macros, where they cross the macros' Metal4 supply
+pins. TopMetal2 is left to the chip. Static drop is judged with feed
+points where the chip's TopMetal2 straps cross our pins, not along whole
+pins.
+
+Sizes
+-----
+
+K is set from the first full synthesis. At K = 6, the largest value the
+architecture accepts, synthesis gives about 52,600 cells, half the planned
+100,000, so K stays at 6. The counts are in the run records.
+
+The outline is derived from the synthesized cell area. With every flop
+counted at its scan twin's size the cells take 1,088,078 um2, and the
+twelve macros 943,398 um2. At 62% the core is 3,276,600 um2, which gives a
+die of 2,116.80 x 1,587.60 um (4:3) with the core 10 um inside it. The
+figures are written once into the frozen outline of the floorplan script.
+
+Budgets
+-------
+
+=========================== ==============================================================
+Item                        Budget
+=========================== ==============================================================
+Macro read path, slow       6.45 ns - 0.19 uncertainty - 5.47 access (5.21 ns + 5%)
+                            - 0.33 scan flop setup - 0.05 clock derate leaves about
+                            0.4 ns, so the read registers sit at the pins on their pair's
+                            clock gate
+Macro input hold            DIN 1.05 ns and address 0.85 ns at slow, DIN 0.41 ns at fast,
+                            met by about two delay cells a pin in the channel
+Input ports                 6.45 - 2.9 - 0.19 leaves 3.36 ns to the input register
+Record ready                6.45 - 2.6 - 0.19 leaves 3.66 ns into the skid buffer control
+Flops                       about 10,300 on ``clk`` (fifteen chains of about 690) and 240
+                            on ``hclk`` (one chain)
+Static drop                 3% per rail
+Idle power                  standard-cell power between pings at most 15% of the sustained
+                            workload's
+=========================== ==============================================================
+
+Our own scripts measure what the sign-off command does not: slice
+placement, the share of gated flops, idle power, chain count and length,
+utilization, pin sides, macro orientation and routing layers. The vote
+latency is held by an assertion in the RTL on every beam of every
+testbench run. Since the block is one level, there is no flat timing
+across a hierarchy to check.

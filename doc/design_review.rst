@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, following a ping cycle by cycle, working the limits, errors,
+resets and mode changes, and recomputing the budgets from the kit's
+Liberty, LEF and datasheets. A second reading of the plan added S1 to S3.
+Each finding below held for the plan as it then stood. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``hresetn`` behind a synchronizer, a write in the first
+       ``hclk`` cycle after the release is dropped while ``ahb_readyout``
+       is already high.
+     - Serious
+     - ``hresetn`` is used as AHB-Lite defines it: fabric flops take it
+       directly and its release is timed against ``hclk``.
+     - ``resets``: write and read in the first cycle after the release,
+       alone and with ``rst_n`` held
+   * - R2
+     - A reset of one side alone makes a toggle crossing show an event,
+       so ``irq`` rises with no ping.
+     - Serious
+     - Four-phase event handshakes, raised only by a new event.
+     - ``resets``: each reset alone in each cycle of an event transfer
+   * - R3
+     - A second APPLY during a handshake loads a set that never crosses,
+       or the core captures a mix of two sets.
+     - Serious
+     - The copy loads only when no handshake is in flight and has no
+       reset. APPLY while busy is ignored and flagged.
+     - ``settings``: back-to-back APPLY; ``resets``: ``hresetn`` inside
+       the capture window
+   * - R4
+     - An APPLY in mid-ping reaches the lanes and the vote at different
+       pings, so records mix two sets.
+     - Serious
+     - The core takes the whole set at a ping's first beat, and
+       ``bf_tready`` stays low until the last record is accepted.
+     - ``settings``: APPLY in each phase; ``stalls``: long stall over the
+       last records
+   * - R5
+     - A host seabed clear sweeps the single-port banks while the vote
+       reads and writes them.
+     - Serious
+     - A host clear waits for the next ping's first beat and sweeps
+       during detection. The vote waits for the sweep.
+     - ``settings``: clear in mid-vote, then a ping with every beam cleared
+   * - R6
+     - After a clear, a gate around estimate 0 never contains the seabed,
+       so the plain formula never acquires.
+     - Serious
+     - Confidence zero means no prior estimate: the gate is open and the
+       estimate is loaded with ``bottom << 4``. Stated in the
+       Specification and followed by the model.
+     - ``seabed``: acquisition after a clear and after decay
+   * - R7
+     - With the input register ungated and the fabric domain free
+       running, only 94.3% of flops were gated.
+     - Serious
+     - A gate on the input register (``bf_tvalid & bf_tready``), and the
+       host registers and settings copy gated by their write strobes.
+     - Own count of gated flops on the final netlist
+   * - R8
+     - ``bf_tready`` rose when the last read was captured, eight records
+       before the end of the vote.
+     - Minor
+     - Ready stays low until ``rec_tlast`` is accepted.
+     - ``stalls``, ``workload``
+   * - R9
+     - At a row change the right-hand column already holds the next row's
+       first column.
+     - Minor
+     - Columns are rotated at capture by the row they were read for.
+       Off-grid neighbours are masked at the comparators from the centre's
+       position.
+     - ``edges``: peaks on the edges and corners
+   * - R10
+     - Six centre peaks need twelve bounds, and with slope 255 at range
+       4,000 the upper bound wraps in 12 bits.
+     - Minor
+     - 13-bit bounds, clamped at 0 and saturated at 8,191, 156 flops.
+     - ``lengths``: slope 255 and base 255 with ranges near 4,095
+   * - R11
+     - A late ``bf_tlast`` leaves every later ping one beat off.
+     - Minor
+     - An early ``bf_tlast`` ends the ping without a vote. A ping whose
+       count ends without it is voted, then beats are dropped through the
+       next ``bf_tlast``.
+     - ``framing``: early, late and missing ``bf_tlast``
+   * - R12
+     - The macro read path has about 0.4 ns of slack, not 0.6 ns.
+     - Minor
+     - Read registers at the macro pins on their pair's gate. The macro
+       clock may be scheduled early.
+     - Placed and routed slack of the read paths at the slow corner
+   * - R13
+     - Macro hold figures were misquoted (address 0.85 ns at slow, DIN
+       0.41 ns at fast).
+     - Minor
+     - About two delay cells a pin in the channel.
+     - Hold slack into the macros at both corners
+   * - R14
+     - The lane slice was packed at 100%, so an upsized flop pushes its
+       neighbours past the 5 um limit.
+     - Minor
+     - Slot pitch of about 20 um, about 740 um per lane.
+     - Slice placement check after routing
+   * - R15
+     - The requirements give only the largest beam length.
+     - Minor
+     - None. BEAM_LENGTH accepts 64 to 4,096, because a shorter beam has
+       at most 27 testable cells. Other values are refused and flagged.
+     - ``lengths``: N = 64, N = 4,096 and a refused value
+   * - S1
+     - A beam with estimate 200, confidence 20 and gate 10 sees a wall at
+       range 80 as its only consistent peak. With no bottom, the plan left
+       obstacles undefined, and one reading reports open water.
+     - Serious
+     - An obstacle is a consistent peak below the gate, with or without
+       a bottom. With a bottom this is the same as "short of the bottom".
+     - Model check of the example; ``seabed``: a wall hiding the seabed
+   * - S2
+     - With ``scan_mode`` driving the clock gates' test enables, a gate
+       whose enable is stuck off still clocks its flops in capture, so
+       the enable logic of nearly every flop goes untested.
+     - Serious
+     - ``scan_en`` drives every test enable, so capture uses the
+       functional enables. ``scan_mode`` only holds the reset
+       synchronizer released.
+     - ``capture``: a ping with ``scan_mode = 1`` and ``scan_en = 0``;
+       own check that every gate's test pin is on ``scan_en``
+   * - S3
+     - ``hresetn`` falls after the fabric has set PING_DONE and raised the
+       acknowledge, but before the core has seen it. The core keeps its
+       request high, and after the release the fabric reports the event
+       again.
+     - Serious
+     - After ``hresetn`` is released, a request already high in the first
+       cycle is acknowledged without setting its status bit. The
+       synchronizers have no reset, so they show the request as it is.
+     - ``resets``: ``hresetn`` in each cycle of an event transfer

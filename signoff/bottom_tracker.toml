@@ -1,0 +1,107 @@
+include = "signoff/bottom_tracker.limits.toml"
+
+design = "design.json"
+
+[files]
+synth = "build/synth/bottom_tracker.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bottom_tracker.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bottom_tracker.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# Clock and reset ports, which the limits leave out
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hclk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Functional ports during shift keep their functional budgets
+[[timing.port]]
+name = "bf_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Crossings between clk and hclk, and the asynchronous core reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the core reset synchronizer released during shift, so rst_n reaches only its two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.request", "u_settings.acknowledge", "u_events.g_event*.request", "u_events.g_event*.acknowledge"]
+reason = "requests and acknowledges of the four-phase settings and event handshakes, each into a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.settings_copy", "u_host.clear_copy"]
+reason = "the settings copy holds while its request is up, and the core loads it behind the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through reset_sync"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_resp"]
+reason = "the slave never answers with an error, so HRESP is tied to OKAY"
