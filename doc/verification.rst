@@ -1,0 +1,181 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The testbench ``bottom_tracker_tb`` (``tb/bottom_tracker_tb.sv``) drives
+the tracker only through its ports and compares every record bit for bit
+with the reference model. It was written from the Specification and the
+Interface specification, without the RTL's internals. The design stands
+once, as ``dut``, with its default K.
+
+The beat source and the record sink change their inputs and read the
+outputs at the falling edge of ``clk``, so a handshake seen there completes
+at the next rising edge and no check races the design's flops. The host
+bus is an AHB-Lite master on ``hclk`` with a pipelined address and data
+phase. It honours ``ahb_readyout``, inserts transfers to another slave with
+their own wait states (so ``ahb_ready`` is sometimes low while our slave is
+addressed), and uses random ``ahb_size`` values and low address bits.
+``hclk`` starts 3.71 ns into the run, so its edges never meet those of
+``clk`` at the default period.
+
+The bench keeps its own view of the core's settings. A set counts as the
+pending set once STATUS.BUSY has been read low after its APPLY, and it
+becomes the active set at the first accepted beat of the next ping, which
+is when the model's lists and vote are computed. The model's seabed state
+carries over pings and is cleared at every core reset and at the first
+beat after a carried host clear. A ping never starts while a handshake is
+open, so every ping has exactly one expected set.
+
+Checks
+~~~~~~
+
+Every run checks the following, on every cycle or every transfer:
+
+* each record against the model's, with ``rec_tlast`` only on beam 1,023,
+  records in raster order and none lost, repeated or sent without a ping;
+* a record once valid stays unchanged until it is accepted;
+* ``bf_tready`` high through a ping's detection, low from the beat after
+  its last beat until ``rec_tlast`` has been accepted, and ``bf_tready``
+  and ``rec_tvalid`` low while ``rst_n`` is low and in the first cycle
+  after it rises;
+* no unknown value on ``bf_tready``, ``rec_tvalid``, ``ahb_readyout``,
+  ``ahb_resp`` and ``irq`` after the first reset;
+* ``ahb_resp`` always OKAY, no wait state except exactly one on a read
+  whose address phase meets a write's data phase, and ``ahb_readyout``
+  high whenever our slave has no data phase;
+* STATUS.BUSY set right after every APPLY and falling within 200 reads;
+* IRQ_STATUS after each ping (exactly the events that occurred), ``irq``
+  against IRQ_STATUS and IRQ_ENABLE, and the write-one-to-clear.
+
+A watchdog fails a run after 200 us without a beat, a record or a bus
+transfer, and a time limit of two million ``clk`` periods ends any run.
+A run ends with ``BENCH PASS`` only when every check held. Each miss
+prints ``BENCH FAIL`` and raises ``$error``.
+
+Runs
+~~~~
+
+A run is selected by ``+test=NAME`` and ``+seed=N``, and ``+period_ns``
+sets the ``clk`` period (6.45 ns by default). The stimulus puts random
+clutter with bursts on every beam, a seabed whose range varies smoothly
+over the grid, obstacle patches short of it, isolated spikes and weak
+returns, so that lists fill and, at N = 256 and more, overflow K.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 14 14
+
+   * - Run
+     - What it checks
+     - Simulated
+     - Verilator
+   * - ``workload``
+     - Two back-to-back pings of N = 256 with the reset settings, the
+       source never idle and the sink always ready. Prints
+       ``FIGURE ping_cycles`` for the first ping (the limit of 34,000 is
+       also checked), the busy interval, and a 4,000-cycle idle interval
+       with quiet inputs for the power scripts.
+     - 463 us
+     - 1.4 s
+   * - ``stalls``
+     - Random source bubbles (25% and 40%) and sink backpressure, a
+       3,000-cycle ``rec_tready`` stall over the last 12 records while the
+       next ping presses on the input and a new set is applied, and fast
+       and slow sink phases. N = 80 and 64.
+     - 297 us
+     - 0.6 s
+   * - ``settings``
+     - Register reset values, field masks, unmapped addresses, reads after
+       writes, write-one-to-clear and ``irq``. New sets captured in
+       mid-detection, around the last beats and the lane drain, at the
+       vote start and in mid-vote, each used from the next ping only. Two
+       APPLY writes in consecutive cycles (APPLY_IGNORED, copy unchanged).
+       A clear requested in mid-vote and the next ping's records all
+       cleared. CLEAR without APPLY doing nothing. Two sets before one
+       ping, the first with CLEAR: the later set is used and the clear
+       still acts. N = 64 and 70.
+     - 496 us
+     - 1.1 s
+   * - ``framing``
+     - Early ``bf_tlast`` in mid-ping, on a ping's first beat (carrying a
+       clear) and on a group's last beat. Late ``bf_tlast`` three beats
+       after the count. Missing ``bf_tlast``, after which the whole next
+       ping is dropped. Each followed by a good ping, with FRAMING_ERROR
+       and PING_DONE as expected.
+     - 495 us
+     - 1.3 s
+   * - ``lengths``
+     - Refused BEAM_LENGTH values (0, 63, 4,097, 8,191) keep the register
+       and set LENGTH_REFUSED. One ping at N = 64, and one at N = 4,096
+       with base and slope 255 and returns at and around the last tested
+       cell (range 4,077), some still rising there.
+     - 3.4 ms
+     - 10 s
+   * - ``edges``
+     - A plane at one range on every beam with exact matching and a vote
+       minimum of 4, so corner beams (three neighbours) must be
+       inconsistent and edge beams consistent. Random returns near the
+       four edges, where a neighbour taken across a row change or a wrap
+       would change the counts, with a vote minimum of 1. N = 96.
+     - 174 us
+     - 0.5 s
+   * - ``seabed``
+     - Acquisition with an open gate after the reset's clear. A region
+       with no seabed whose confidence decays to zero over two pings and
+       is then reacquired at a range outside the old gate. A wall short
+       of the gate hiding the seabed, reported as an obstacle with no
+       bottom. Gain shifts 0, 2, 3 and 7. N = 96.
+     - 348 us
+     - 0.8 s
+   * - ``resets``
+     - Both resets at 100 ns from the simulator's initial state.
+       ``rst_n`` alone in mid-detection, with bus reads during it, and the
+       next ping's first beat in the first cycle ``bf_tready`` allows
+       (reset settings, every beam cleared). ``rst_n`` alone while a
+       record waits on ``rec_tready``. ``hresetn`` alone inside a read's
+       wait state, then a write in the first ``hclk`` cycle after its
+       release and a full register check, with the ping in flight still
+       correct. A read in the first cycle after ``hresetn``. Both resets
+       in mid-traffic, with a write and a read in the first cycle while
+       ``rst_n`` is still low. Each reset alone at 36 steps of 4.7 ns
+       across a framing error's handshake and at 20 steps of 9.3 ns across
+       a settings handshake, and PING_DONE against each reset. No event
+       may be created or reported twice, BUSY must return to 0, and an
+       event after every step must be reported.
+     - 915 us
+     - 2.1 s
+   * - ``capture``
+     - One ping of N = 64 with ``scan_mode`` = 1, ``scan_en`` = 0 and
+       random ``scan_in``, with bubbles, backpressure and bus noise,
+       checked exactly as in functional mode.
+     - 70 us
+     - 0.2 s
+
+The nine runs take 15 to 18 s one after another in Verilator with
+``--binary --timing`` (about 970,000 ``clk`` cycles), against the
+sign-off budget of 40 s. The N = 4,096 ping of ``lengths`` takes more than
+half of that. The four-state simulator passes them too, also
+from a random two-state start of the design.
+
+Not checked
+~~~~~~~~~~~
+
+* An IRQ_STATUS clear in the same ``hclk`` cycle as a new event (event
+  wins). Events cross asynchronously, so the bench cannot place one in a
+  chosen cycle.
+* Which set the core holds after ``hresetn`` or ``rst_n`` inside a
+  settings handshake. The bench checks that BUSY returns to 0, then
+  re-applies a known set before the next ping, so a capture that mixed
+  two sets would go unseen. The Interface specification says that a set
+  in flight at ``rst_n`` becomes the pending set. That cannot hold when
+  ``rst_n`` falls after the fabric has dropped its request but before the
+  core has dropped its acknowledge, because the reset clears the pending
+  set and nothing requests it again. Only the case where APPLY is
+  written while ``rst_n`` is low is unambiguous.
+* ``rst_n`` with ``scan_mode`` = 1, and scan shift, which other checks
+  cover.
+* After ``hresetn`` falls in the cycle where a status bit is set but
+  before ``irq`` has risen, the bench accepts the bit being set again,
+  since it cannot tell that the event was already reported.
