@@ -190,8 +190,8 @@ acknowledge across the boundary is low, or settled, when the reset ends.
 * Clears the core: counters, lanes' control, the vote, the output stage
   and the pending and active settings (to the reset values of the
   registers). ``bf_tready`` and ``rec_tvalid`` are low until the reset
-  synchronizer releases the core, two ``clk`` cycles after ``rst_n``
-  rises.
+  synchronizer releases the core at the second rising edge of ``clk``
+  after ``rst_n`` rises. ``bf_tready`` rises at the third.
 * Starts the 256-cycle clear sweep of the seabed memory.
 * An event in flight to the fabric can be lost. A settings handshake in
   flight completes after the reset. Its set becomes the pending set if the

@@ -393,6 +393,7 @@ module bottom_tracker_tb;
   bit  core_armed = 1'b0;
   bit  core_in_reset = 1'b0;
   int  edges_since_release = 0;
+  int  rising_since_release = 0;
   int  core_resets = 0;
   bit  quiet_inputs = 1'b0;
   bit  capture_mode = 1'b0;
@@ -674,6 +675,14 @@ module bottom_tracker_tb;
     return word;
   endfunction
 
+  // Rising clk edges since rst_n rose
+  always @(posedge clk) begin
+    if (!rst_n)
+      rising_since_release = 0;
+    else if (rising_since_release < 1000)
+      rising_since_release++;
+  end
+
   // Stream ports
   // Inputs change and outputs are read at the falling edge, so a handshake seen here completes at the next rising edge.
   always @(negedge clk) begin : stream_ports
@@ -702,13 +711,15 @@ module bottom_tracker_tb;
         fail($sformatf("bf_tready %b, rec_tvalid %b after reset", bf_tready, rec_tvalid));
       if (rec_tvalid === 1'b1 && $isunknown({rec_tdata, rec_tlast}))
         fail("record with unknown bits");
-      if (!rst_n || edges_since_release < 2) begin
+      if (!rst_n || edges_since_release < 2 || (scan_mode === 1'b0 && rising_since_release < 3)) begin
         if (bf_tready !== 1'b0)
           fail("bf_tready high while the core is in reset");
         if (rec_tvalid !== 1'b0)
           fail("rec_tvalid high while the core is in reset");
       end
       else begin
+        if (scan_mode === 1'b0 && rising_since_release == 3 && bf_tready !== 1'b1)
+          fail("bf_tready did not rise at the third clk edge after rst_n rose");
         if (ready_must_be_low && bf_tready !== 1'b0)
           fail("bf_tready high before the ping's last record was accepted");
         if (input_state == InputDetect && bf_tready !== 1'b1)
