@@ -20,3 +20,9 @@ SIMULATE = poppy sim --top $(BENCH_TOP)
 # Placement and routing (laypnr); OpenROAD itself draws the pictures
 PNR := laypnr
 OPENROAD := openroad
+
+# Own checks: at most CHECK_THREADS threads; a netlist without specify paths and with the SRAMs' functional view
+CHECK_SIMULATE = $(SIMULATE) --threads $(CHECK_THREADS)
+CHECK_SIMULATE_NETLIST = $(CHECK_SIMULATE) -nospecify +define+FUNCTIONAL
+# Activity (SAIF) of a run into $(1) from $(2) to $(3) in ps, where the run ends
+CHECK_ACTIVITY = --activity $(1) --activity-from $(2) -timeout $(3)
