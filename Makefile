@@ -65,6 +65,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout
 -include flow/flow.mk
+include checks/checks.mk
 
 # Equivalence with the RTL
 # The synthesized netlist is proved against the RTL, and a later netlist (NETLIST,
@@ -133,3 +134,24 @@ sim: $(CELL_MODELS) $(RTL) $(BENCH)
 	exit $$failed
 
 FORCE:
+
+# Routed slack against the pending list
+.PHONY: check-route check-floorplan-fault test
+check-route:
+	python3 checks/route_gate.py $(LAYOUT_DIR)/final_slack.txt signoff/pending
+
+# The floorplan check must fail on a placed design with a rotated macro
+check-floorplan-fault: $(LAYOUT_DIR)/placed.def
+	@mkdir -p $(BUILD)/checks/fault
+	awk '/RM_IHPSG13_1P_256x64/ && !done { sub(/\) (N|FS) ;/, ") E ;"); done = 1 } { print }' \
+		$(LAYOUT_DIR)/placed.def > $(BUILD)/checks/fault/rotated.def
+	@if DEF=$(BUILD)/checks/fault/rotated.def FLOW_DIR=flow $(OPENROAD) -no_init -exit checks/placed_design.tcl \
+		> $(BUILD)/checks/fault/rotated.log 2>&1; then \
+		echo "FAIL: the floorplan check passed a macro turned by 90 degrees"; exit 1; \
+	else \
+		grep "MISS" $(BUILD)/checks/fault/rotated.log; echo "PASS: the floorplan check fails on a rotated macro"; \
+	fi
+
+# The test command of CI
+test:
+	tests/run_all.sh

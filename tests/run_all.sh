@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# The project's test sequence: sign-off's source groups, the flow at full size, and the own checks
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+log=build/test
+mkdir -p "$log"
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" >"$log/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of $log/$name.log)"
+    tail -n 30 "$log/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Sources: lock, design, testbench, coverage and mutants
+step signoff-sources signoff run signoff/bottom_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources -j 8
+
+# Flow at full size through detailed routing, then the slack gate
+step flow make route
+step flow-gate make check-route
+
+# Constraints and taps on the placed design
+step signoff-early signoff run signoff/bottom_tracker.toml --early build/layout/placed.def --out build/signoff/early
+
+# Floorplan and scan targets, and the own checks that need no long simulation
+step floorplan make check-floorplan
+step floorplan-fault make check-floorplan-fault
+step gate-enables make check-gate-enables
+step gated-flops make check-gated-flops
+
+# The last netlist of the flow against the RTL
+step equivalence make equivalence
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
