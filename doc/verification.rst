@@ -169,13 +169,41 @@ Not checked
   settings handshake. The bench checks that BUSY returns to 0, then
   re-applies a known set before the next ping, so a capture that mixed
   two sets would go unseen. The Interface specification says that a set
-  in flight at ``rst_n`` becomes the pending set. That cannot hold when
-  ``rst_n`` falls after the fabric has dropped its request but before the
-  core has dropped its acknowledge, because the reset clears the pending
-  set and nothing requests it again. Only the case where APPLY is
-  written while ``rst_n`` is low is unambiguous.
+  in flight at ``rst_n`` becomes the pending set. The Interface specification now says that
+  such a set is lost when the core had already captured it, which the
+  bench does not separate from the other case. Only the case where APPLY
+  is written while ``rst_n`` is low is checked.
 * ``rst_n`` with ``scan_mode`` = 1, and scan shift, which other checks
   cover.
 * After ``hresetn`` falls in the cycle where a status bit is set but
   before ``irq`` has risen, the bench accepts the bit being set again,
   since it cannot tell that the event was already reported.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures both from the nine runs. In the run of
+2026-12-22 (``signoff run ... --only mutants,coverage``) the runs reached
+99.6% of lines and 99.1% of branches, and caught 28 of 30 mutants over all
+modules and 17 of 20 in control logic, against bars of 26 and 14.
+
+Every survivor was read. One, the lost reset of the core reset
+synchronizer's first stage, made ``bf_tready`` rise one cycle early after
+``rst_n``, and the testbench now checks the exact edge, which fails on that
+mutant. The others change no output that the Interface specification
+defines, so no test can catch them:
+
+=============================== ==================================================================
+Survivor                        Why no output changes
+=============================== ==================================================================
+A log-amplitude bit of a lane's A stored log amplitude is never read by the vote, and the record
+list word stuck in the peak     carries only ranges and classes. The lane itself uses the
+writer                          amplitude to choose the weakest entry, which the runs do check.
+Read enable of a peak-list      A read during a write only updates the macro's output register,
+macro stuck high                and the vote never captures it then.
+Seabed clock gate enable stuck  The clock then runs while nothing is read or written, which
+high                            costs power only.
+The sequencer's slot register   The slot register is zero whenever the sequencer is idle, so the
+held at zero in bit 6 while     held value is the same.
+idle
+=============================== ==================================================================
