@@ -2,10 +2,13 @@ include = "signoff/bottom_tracker.limits.toml"
 
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/bottom_tracker.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -105,3 +108,24 @@ reason = "the core reset is asserted asynchronously and released through reset_s
 what = "constant_output"
 names = ["ahb_resp"]
 reason = "the slave never answers with an error, so HRESP is tied to OKAY"
+
+# Scan ports in functional mode: a quarter of each clock's period, as in shift
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.6125]
+output_ns = [0.0, 1.6125]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,25 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Slack is at the
+slow corner for setup and at the fast corner for hold, from the flow's own
+timer: estimated wires up to global routing, extracted parasitics after
+detailed routing. Area is the standard-cell area with the macros' 943,398
+um2 left out. A record of each run is beside this file.
+
+============ ============ ================== ======== ========= ========= ========== ===== ===========
+Run          Commit       Stage reached      WNS (ns) TNS (ns)  Hold (ns) Overflow   DRC   Cell area
+                                                                                            (um2)
+============ ============ ================== ======== ========= ========= ========== ===== ===========
+synth-1      uncommitted  synthesis          -1.034   n/a       n/a       n/a        n/a   938,877
+synth-2      9d536d5      synthesis          +0.053   0         n/a       n/a        n/a   934,876
+place-1      uncommitted  detailed placement -2.596   -2,061    n/a       n/a        n/a   1,163,310
+place-2      uncommitted  detailed placement -1.486   -198.8    n/a       n/a        n/a   not kept
+place-3      16a4cbd      detailed placement +0.381   0         -0.526    n/a        n/a   not kept
+route-1      see record   detailed routing   +0.026   0         +0.004    0          0     1,217,034
+============ ============ ================== ======== ========= ========= ========== ===== ===========
+
+Setup and hold of place-1 to place-3 are with ideal clocks. ``n/a`` marks a
+figure that the stage does not give, and ``not kept`` one whose log was
+overwritten before it was read. Runs marked ``uncommitted`` ran on the RTL
+and scripts before they landed in 9d536d5 and 16a4cbd.
