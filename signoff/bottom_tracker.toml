@@ -1,4 +1,4 @@
-include = "signoff/bottom_tracker.limits.toml"
+include = ["signoff/bottom_tracker.limits.toml", "signoff/power_sources.toml"]
 
 design = "design.json"
 
