@@ -478,6 +478,10 @@ K is set from the first full synthesis. At K = 6, the largest value the
 architecture accepts, synthesis gives about 52,600 cells, half the planned
 100,000, so K stays at 6. The counts are in the run records.
 
+The RTL was frozen on 2026-12-22, once the testbench runs covered 99.6% of
+its lines and 99.1% of its branches. The outline was fixed with it. A later
+change to the RTL needs a reason from a report, a review or a failing test.
+
 The outline is derived from the synthesized cell area. With every flop
 counted at its scan twin's size the cells take 1,088,078 um2, and the
 twelve macros 943,398 um2. At 62% the core is 3,276,600 um2, which gives a
