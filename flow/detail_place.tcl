@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] trees.tcl]
 read_stage scan_stitch
 read_constraints
@@ -17,6 +18,11 @@ foreach net [tree_nets] {
   puts "detail_place: [$net getName], $removed buffers taken out"
   build_tree $net $prefix
 }
+
+# Port buffers
+# Every port that switches meets a buffer of its own, which later repairs
+# keep. scan_mode is held by case analysis and gets none.
+buffer_ports -inputs -outputs
 
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
@@ -39,28 +45,7 @@ global_connect
 # Slice registers
 # They are FIRM, so nothing above may have moved them. A register found
 # off its slot stops the flow here.
-set moved 0
-set slices_file [open $layout_dir/slices.csv]
-gets $slices_file
-while {[gets $slices_file line] >= 0} {
-  lassign [split $line ,] name slot_x slot_y
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "slice register $name is gone"
-  }
-  lassign [$inst getLocation] x y
-  if {abs([ord::dbu_to_microns $x] - $slot_x) > 0.001 || abs([ord::dbu_to_microns $y] - $slot_y) > 0.001} {
-    incr moved
-  }
-}
-close $slices_file
-puts "detail_place: $moved slice registers off their slots"
-if {$moved > 0} {
-  error "$moved slice registers moved"
-}
+check_slices detail_place 0.001
 
 # Timing at the slow corner
 estimate_parasitics -placement

@@ -157,23 +157,68 @@ foreach key [dict keys $macros] {
 # macro edge, so no rail runs against the macros' Metal1.
 cut_rows -halo_width_x 10.0 -halo_width_y 1.0
 
-# Beamformer pins
-# Lane l's sixteen bits enter at the rows of its window slice, one bit a
-# row, so the first window stage sits straight behind its pins.
+# Gaps between the pairs
+# Global placement leaves the gaps between the pairs empty. Logic placed
+# there reaches the vote unit only through the narrow east end of the gap,
+# which the bank read data already crowd. Repair and legalization may
+# still use the rows.
+foreach bank {0 1 2} {
+  lassign [inst_box [dict get $macros peak,$bank,1]] gap_x0 gap_y1
+  lassign [inst_box [dict get $macros peak,[expr {$bank + 1}],0]] - - gap_x1 gap_y0
+  create_blockage -region [list [expr {$gap_x0 - 10.0}] $gap_y0 [expr {$gap_x1 + 10.0}] $gap_y1] -soft
+  puts [format "floorplan: placement kept out of %.2f < y < %.2f between pairs %d and %d" \
+    $gap_y0 $gap_y1 $bank [expr {$bank + 1}]]
+}
+
+# Channels
+# Global placement leaves the channel rows between the read registers
+# empty too, so that the write multiplexers stay west of the column and
+# the vote logic east of it. Logic placed in a channel reaches the rest
+# only around the macros, since no vertical layer crosses them. Repair and
+# legalization still put the ties of the unused macro pins and the hold
+# cells there. The blockage leaves out the halo row and the two rows of
+# read registers under each macro.
+foreach {upper lower} {peak,0,0 peak,0,1 peak,1,0 peak,1,1 peak,2,0 peak,2,1 peak,3,0 peak,3,1
+                       seabed,0 seabed,1 seabed,2 seabed,3} {
+  lassign [inst_box [dict get $macros $lower]] channel_x0 - channel_x1 channel_y0
+  lassign [inst_box [dict get $macros $upper]] - channel_y1
+  create_blockage -soft -region [list $channel_x0 [expr {$channel_y0 + 3 * $row_height}] \
+    $channel_x1 [expr {$channel_y1 - 3 * $row_height}]]
+}
+
+# Pins
+# Each pin is 0.8 um deep from the die edge into the die, on Metal3 on the
+# west and east and on Metal2 on the south and north. The position runs
+# along the edge.
 set die_x1 [lindex $die_area 2]
 set die_y1 [lindex $die_area 3]
 
+proc edge_pin {port edge position} {
+  set depth 0.8
+  set inset [expr {$depth / 2.0}]
+  switch -- $edge {
+    west  { set layer Metal3; set size [list $depth 0.2]; set centre [list $inset $position] }
+    east  { set layer Metal3; set size [list $depth 0.2]; set centre [list [expr {$::die_x1 - $inset}] $position] }
+    south { set layer Metal2; set size [list 0.2 $depth]; set centre [list $position $inset] }
+    north { set layer Metal2; set size [list 0.2 $depth]; set centre [list $position [expr {$::die_y1 - $inset}]] }
+  }
+  place_pin -pin_name $port -layer $layer -location $centre -pin_size $size
+}
+
+# Beamformer pins
+# Lane l's sixteen bits enter at the rows of its window slice, one bit a
+# row, so the first window stage sits straight behind its pins.
 foreach lane {0 1 2 3 4 5 6 7} {
   lassign [lane_slice_origin $macros $lane] slice_x slice_y
   for {set bit 0} {$bit < $slice_bits} {incr bit} {
     set y [expr {$slice_y + $bit * $row_height + 2.1}]
-    place_pin -pin_name "bf_tdata\[[expr {16 * $lane + $bit}]\]" -layer Metal3 -location [list 0 $y]
+    edge_pin "bf_tdata\[[expr {16 * $lane + $bit}]\]" west $y
   }
 }
 
 set y [expr {round($core_middle_y / 0.42) * 0.42}]
 foreach port {bf_tvalid bf_tlast bf_tready} {
-  place_pin -pin_name $port -layer Metal3 -location [list 0 $y]
+  edge_pin $port west $y
   set y [expr {$y + 4.2}]
 }
 
@@ -191,7 +236,7 @@ for {set bit 63} {$bit >= 0} {incr bit -1} {
 set record_pitch 3.36
 set y [expr {round(($core_middle_y + [llength $record_ports] * $record_pitch / 2.0) / 0.42) * 0.42}]
 foreach port $record_ports {
-  place_pin -pin_name $port -layer Metal3 -location [list $die_x1 $y]
+  edge_pin $port east $y
   set y [expr {$y - $record_pitch}]
 }
 
@@ -211,12 +256,12 @@ lappend host_ports ahb_readyout ahb_resp irq
 set host_pitch 3.84
 set x [expr {round(($core_middle_x - 40.0 - [llength $host_ports] * $host_pitch) / 0.48) * 0.48}]
 foreach port $host_ports {
-  place_pin -pin_name $port -layer Metal2 -location [list $x 0]
+  edge_pin $port south $x
   set x [expr {$x + $host_pitch}]
 }
 set x [expr {round($core_middle_x / 0.48) * 0.48}]
-place_pin -pin_name clk -layer Metal2 -location [list $x 0]
-place_pin -pin_name rst_n -layer Metal2 -location [list [expr {$x + 19.2}] 0]
+edge_pin clk south $x
+edge_pin rst_n south [expr {$x + 19.2}]
 
 # Scan pins
 # Chains 0 to 14 are stitched in fifteen strips from west to east, each
@@ -225,13 +270,13 @@ place_pin -pin_name rst_n -layer Metal2 -location [list [expr {$x + 19.2}] 0]
 set strip_width [expr {$core_width / 15.0}]
 for {set chain 0} {$chain < 15} {incr chain} {
   set x [expr {round(($core_x0 + ($chain + 0.5) * $strip_width) / 0.48) * 0.48}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer Metal2 -location [list [expr {$x - 3.84}] $die_y1]
-  place_pin -pin_name "scan_out\[$chain\]" -layer Metal2 -location [list [expr {$x + 3.84}] $die_y1]
+  edge_pin "scan_in\[$chain\]" north [expr {$x - 3.84}]
+  edge_pin "scan_out\[$chain\]" north [expr {$x + 3.84}]
 }
 set x [expr {round($core_middle_x / 0.48) * 0.48}]
-place_pin -pin_name "scan_in\[15\]" -layer Metal2 -location [list [expr {$x - 23.04}] $die_y1]
-place_pin -pin_name "scan_out\[15\]" -layer Metal2 -location [list [expr {$x - 15.36}] $die_y1]
-place_pin -pin_name scan_en -layer Metal2 -location [list [expr {$x + 15.36}] $die_y1]
-place_pin -pin_name scan_mode -layer Metal2 -location [list [expr {$x + 23.04}] $die_y1]
+edge_pin "scan_in\[15\]" north [expr {$x - 23.04}]
+edge_pin "scan_out\[15\]" north [expr {$x - 15.36}]
+edge_pin scan_en north [expr {$x + 15.36}]
+edge_pin scan_mode north [expr {$x + 23.04}]
 
 write_stage floorplan

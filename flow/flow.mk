@@ -1,20 +1,25 @@
-# Layout from the synthesized netlist to the placed database
-
-
+# Layout from the synthesized netlist to the routed database and its GDS
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 0-7
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC)
 LAYOUT_OUTLINE ?= flow/outline.tcl
+KLAYOUT ?= klayout
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
   NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) OUTLINE_FILE=$(LAYOUT_OUTLINE)
-layout_common = flow/setup.tcl flow/geometry.tcl
+layout_common = flow/setup.tcl flow/checks.tcl flow/geometry.tcl
 
-# Each stage reads the database of the one before
-layout_stage = mkdir -p $(LAYOUT_DIR) && $(layout_env) $(PNR) -no_init -exit -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
+# Each stage reads the database of the one before. The threads of a stage
+# are pinned to LAYOUT_CPUS, so that runs beside it keep their own cores.
+layout_stage = mkdir -p $(LAYOUT_DIR) && $(layout_env) taskset -c $(LAYOUT_CPUS) \
+  $(PNR) -no_init -exit -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
+layout_picture = LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_STAGE=$(1) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -exit -log $(LAYOUT_DIR)/picture_$(1).log flow/picture.tcl
 
+# Floorplan to detailed placement
 $(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(layout_common) $(LAYOUT_NETLIST) $(wildcard $(LAYOUT_OUTLINE))
 	$(call layout_stage,floorplan)
 
@@ -36,14 +41,47 @@ $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_DIR)/chains.txt &: flow/scan_stitch.tcl $
 $(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: flow/detail_place.tcl flow/trees.tcl $(layout_common) $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC)
 	$(call layout_stage,detail_place)
 
+# Clock tree and routing
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(layout_common) $(LAYOUT_DIR)/placed.odb $(LAYOUT_SDC)
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl $(layout_common) $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC)
+	$(call layout_stage,global_route)
+
+# The stage fails on a router violation, an unrouted net, an illegal macro,
+# a loose supply pin, a timing gap or a constraint that matches nothing.
+# Negative slack only goes into final_slack.txt.
+LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .spef _slack.txt)
+$(LAYOUT_FINAL) &: flow/detail_route.tcl $(layout_common) $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC)
+	$(call layout_stage,detail_route)
+
+# Timing repair on the routed database, run by hand
+LAYOUT_ECO := $(addprefix $(LAYOUT_DIR)/eco,.odb .def .v .spef _slack.txt)
+$(LAYOUT_ECO) &: flow/eco.tcl $(layout_common) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
+	$(call layout_stage,eco)
+
+# GDS and pictures
+$(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.def
+	LAYOUT_DIR=$(LAYOUT_DIR) $(KLAYOUT) -zz -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
 $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/placed.def
-	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(LAYOUT_DIR)/picture.log flow/picture.tcl
+	$(call layout_picture,placed)
+
+$(LAYOUT_DIR)/final.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
+	$(call layout_picture,final)
 
 # The last netlist of the flow, for the equivalence check
-FINAL_NETLIST := $(LAYOUT_DIR)/placed.v
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
-.PHONY: floorplan pdn place layout-picture
+.PHONY: floorplan pdn place cts global-route route eco gds layout layout-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png
-layout-picture: $(LAYOUT_DIR)/placed.png
+cts: $(LAYOUT_DIR)/cts.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
+route: $(LAYOUT_FINAL)
+eco: $(LAYOUT_ECO)
+gds: $(LAYOUT_DIR)/final.gds
+layout: place route gds $(LAYOUT_DIR)/final.png
+layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png

@@ -76,3 +76,37 @@ proc lane_slice_origin {macros lane} {
   set x [snap_to_site [expr {$core_x0 + $::slice_inset}]]
   return [list $x $y]
 }
+
+# Slice registers farther than tolerance um from their slots in the slice
+# record stop the stage.
+proc check_slices {stage tolerance} {
+  set block [ord::get_db_block]
+  set moved 0
+  set worst 0.0
+  set record [open $::layout_dir/slices.csv]
+  gets $record
+  while {[gets $record line] >= 0} {
+    lassign [split $line ,] name slot_x slot_y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "slice register $name is gone"
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot([ord::dbu_to_microns $x] - $slot_x, [ord::dbu_to_microns $y] - $slot_y)}]
+    if {$distance > $worst} {
+      set worst $distance
+    }
+    if {$distance > $tolerance} {
+      incr moved
+    }
+  }
+  close $record
+  puts [format "%s: %d slice registers farther than %g um from their slots, worst %.3f um" \
+    $stage $moved $tolerance $worst]
+  if {$moved > 0} {
+    error "$moved slice registers moved"
+  }
+}

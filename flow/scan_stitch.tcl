@@ -126,7 +126,7 @@ dict for {chain members} $chain_members {
 }
 
 # Stitch
-set tie_net [$block findNet scan_data_tie]
+set tie_net [$block findNet scan_data_tie_out]
 set tie [[net_driver $tie_net] getInst]
 $tie setDoNotTouch 0
 $tie_net setDoNotTouch 0

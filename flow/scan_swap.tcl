@@ -14,7 +14,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # The tie and its net are kept from repair, which would otherwise buffer
 # a net of ten thousand loads that lives only until stitching.
 set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_data_tie]
-set tie_net [odb::dbNet_create $block scan_data_tie]
+set tie_net [odb::dbNet_create $block scan_data_tie_out]
 [$tie findITerm L_LO] connect $tie_net
 
 # Swap
@@ -44,6 +44,39 @@ foreach inst [$block getInsts] {
 
 $tie setDoNotTouch 1
 $tie_net setDoNotTouch 1
+
+# Clock gate test enables
+# Synthesis ties SCE low on the gates that it adds. Every gate takes
+# scan_en instead, so that shift opens it and capture uses its enable.
+set gates 0
+set rewired 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SCE]
+  if {$test_enable eq "NULL"} {
+    error "clock gate [$inst getName] ([[$inst getMaster] getName]) has no test enable"
+  }
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr rewired
+  }
+}
+puts "scan_swap: $gates clock gates, $rewired test enables moved to scan_en"
+
+set stray {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+      && [[$inst findITerm SCE] getNet] ne $scan_enable} {
+    lappend stray [$inst getName]
+  }
+}
+if {[llength $stray] > 0} {
+  error "clock gates with SCE off scan_en: [join $stray {, }]"
+}
 
 dict for {master count} $swapped {
   puts "scan_swap: $count $master -> [dict get $scan_twins $master]"

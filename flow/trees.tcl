@@ -123,7 +123,7 @@ proc build_tree {root_net prefix} {
     foreach group [split_sinks $sinks] {
       set name "${prefix}_tree_${level}_$index"
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0
