@@ -16,10 +16,11 @@ synth-2      9d536d5      synthesis          +0.053   0         n/a       n/a   
 place-1      uncommitted  detailed placement -2.596   -2,061    n/a       n/a        n/a   1,163,310
 place-2      uncommitted  detailed placement -1.486   -198.8    n/a       n/a        n/a   not kept
 place-3      16a4cbd      detailed placement +0.381   0         -0.526    n/a        n/a   not kept
-route-1      see record   detailed routing   +0.026   0         +0.004    0          0     1,217,034
+route-1      uncommitted  detailed routing   +0.026   0         +0.004    n/r        0     1,217,034
+route-2      6c5282b      detailed routing   +0.216   0         +0.080    5,654      0     1,262,329
 ============ ============ ================== ======== ========= ========= ========== ===== ===========
 
 Setup and hold of place-1 to place-3 are with ideal clocks. ``n/a`` marks a
-figure that the stage does not give, and ``not kept`` one whose log was
-overwritten before it was read. Runs marked ``uncommitted`` ran on the RTL
+figure that the stage does not give, ``not kept`` one whose log was
+overwritten before it was read, and ``n/r`` one that was not recorded. Runs marked ``uncommitted`` ran on the RTL
 and scripts before they landed in 9d536d5 and 16a4cbd.
