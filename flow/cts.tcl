@@ -51,7 +51,7 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 
 # Legal placement
 detailed_placement

@@ -7,7 +7,8 @@ set_propagated_clock [all_clocks]
 set_routing_capacity
 
 # Global route
-# Overflow stops the stage: the detailed router would spend hours on it.
+# A route over the physical tracks is an error of the router and stops the
+# stage. Overflow against the adjusted capacity is only reported.
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
 
 # Repair on the global routes
@@ -19,7 +20,7 @@ estimate_parasitics -global_routing
 set_repair_margins
 repair_design -slew_margin 70 -cap_margin 30
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 
 # Antennas, legal placement and the routes of what moved
 global_route -start_incremental

@@ -128,6 +128,10 @@ proc sram_clock_pins {} {
   return $pins
 }
 
+# Hold is repaired 30 ps beyond the constraints everywhere, for the
+# smaller wire capacitance of the fast corner at sign-off.
+set hold_margin 0.03
+
 proc set_repair_margins {} {
   set_clock_uncertainty -hold 0.15 [sram_clock_pins]
 }
@@ -186,7 +190,7 @@ proc repair_routed {stage} {
   set_repair_margins
   repair_design -slew_margin 70 -cap_margin 30
   repair_timing -setup -setup_margin 0.2
-  repair_timing -hold -hold_margin 0.03
+  repair_timing -hold -hold_margin $::hold_margin
   clear_repair_margins
 
   set locked {}
