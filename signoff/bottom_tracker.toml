@@ -129,3 +129,13 @@ input_ns = [0.0, 1.6125]
 output_ns = [0.0, 1.6125]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[125]", "rec_tdata[126]", "rec_tdata[127]"]
+reason = "the record format keeps bits 127 to 125 at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
+reason = "every access is a word access, and a sequential transfer is served like a non-sequential one"
