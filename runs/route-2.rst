@@ -37,3 +37,24 @@ the one that the first whole sign-off run read. Sign-off then reported:
 
 The tree scripts now name each buffer's net apart from the buffer. Port
 buffers, the NW.b1 markers and the overflow are the next work.
+
+Sign-off on route-2
+-------------------
+
+A partial sign-off run on this layout (``--only size, equiv, rtl,
+structure, crossings, parasitics, slack, electrical, sdc, clocks, power,
+ir``) gave:
+
+::
+
+  PASS  equiv, crossings, parasitics, electrical, clocks, sdc, power, ir
+  PASS  slack   setup +0.047 ns (func, slow), hold +0.098 ns (fast)
+  FAIL  structure  rec_tdata[127:125] constant, ahb_addr[1:0], ahb_size,
+                   ahb_trans[0] unread (now listed with their reasons)
+  FAIL  rtl     sync/hresetn: the design description called hresetn
+                synchronous (now corrected)
+  figures: power_mw=79.23 ir_drop_pct=0.163 clock_skew_ns=0.281
+
+The drop was fed where assumed chip TopMetal2 straps at a 100 um pitch
+cross the block's TopMetal1 straps (``signoff/power_sources.toml``).
+DRC, LVS, gatesim and the rest were not rerun on this layout.
