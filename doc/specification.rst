@@ -293,6 +293,11 @@ Module               Function                                                Mai
 ``reset_sync``
 ==================== ======================================================= ======================
 
+The storage column counts the registers as written. Synthesis keeps
+fewer, because the vote never reads a neighbour's log amplitude: 702 of
+the vote window's 1,134 bits and 79 of each bank's 128 read registers
+remain. The lanes have 942 flops each, and the fabric domain 240.
+
 Lane pipeline
 ~~~~~~~~~~~~~
 
