@@ -57,4 +57,6 @@ ir``) gave:
 
 The drop was fed where assumed chip TopMetal2 straps at a 100 um pitch
 cross the block's TopMetal1 straps (``signoff/power_sources.toml``).
-DRC, LVS, gatesim and the rest were not rerun on this layout.
+A separate run of gatesim on the same layout passed: every testbench run
+on the synthesized and the final netlist, from three random starts and
+from all ones. DRC and LVS were not rerun on this layout.
