@@ -153,9 +153,14 @@ foreach key [dict keys $macros] {
 
 # Halos
 # Ten microns at the macro ends keep the channel mouths open for routing.
-# The one micron above and below takes out the row that touches each
-# macro edge, so no rail runs against the macros' Metal1.
-cut_rows -halo_width_x 10.0 -halo_width_y 1.0
+# Above and below, the halo takes out the row that touches each macro
+# edge, so no rail runs against the macros' Metal1. At the edges without
+# pins the bit-cell NWell strips run up to the macro's outline, and a
+# flipped row's NWell reaches 0.39 um beyond the row, so a row must stay
+# 1.8 um (NW.b1, NWell of another net) + 0.39 um = 2.19 um clear of the
+# macro: a halo of 2.2 um. With 1.0 um, the rows 2.18 um from those edges
+# stayed and their NWell stood 1.79 um from the macros'.
+cut_rows -halo_width_x 10.0 -halo_width_y 2.2
 
 # Gaps between the pairs
 # Global placement leaves the gaps between the pairs empty. Logic placed
