@@ -135,10 +135,10 @@ sim: $(CELL_MODELS) $(RTL) $(BENCH)
 
 FORCE:
 
-# Routed slack against the pending list
+# Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
 check-route:
-	python3 checks/route_gate.py $(LAYOUT_DIR)/final_slack.txt signoff/pending
+	python3 checks/route_gate.py $(LAYOUT_DIR)/final_slack.txt $(LAYOUT_DIR)/global_route_overflow.txt signoff/pending
 
 # The floorplan check must fail on a placed design with a rotated macro
 check-floorplan-fault: $(LAYOUT_DIR)/placed.def

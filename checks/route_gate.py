@@ -1,33 +1,51 @@
 #!/usr/bin/env python3
-"""Negative slack of the routed design is allowed only where signoff/pending lists it."""
+"""Gate on the routed design: negative slack, and global-route overflow
+against the adjusted capacity, are allowed only where signoff/pending lists
+them.
+
+usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE
+
+SLACK_FILE holds 'figure corner value' lines from the flow's timer;
+OVERFLOW_FILE holds 'overflow_tracks ROUTE tracks' lines from the global
+routing stage, for its first route and for the route after repair.
+"""
 import sys
 
-FIGURES = {
+SLACK_FIGURES = {
     "setup_wns_ns": "bottom_tracker:slack:setup",
     "hold_wns_ns": "bottom_tracker:slack:hold",
 }
+OVERFLOW_ROUTES = ("first", "repaired")
+OVERFLOW_ROW = "global_route_overflow"
 
 
-def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: route_gate.py SLACK_FILE PENDING_FILE")
+def read_figures(path, name):
     figures = {}
-    for line in open(sys.argv[1]):
+    for line in open(path):
         words = line.split()
         if not words:
             continue
-        if len(words) != 3:
-            raise SystemExit(f"unparsed line: {line.rstrip()}")
-        figures[words[0]] = float(words[2])
-    rows = [line.split()[0] for line in open(sys.argv[2]) if line.strip() and not line.startswith("#")]
+        if len(words) != 3 or words[0] != name and name != "*":
+            raise SystemExit(f"FAIL: unparsed line in {path}: {line.rstrip()}")
+        figures[(words[0], words[1])] = float(words[2])
+    return figures
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE")
+    slack_path, overflow_path, pending_path = sys.argv[1:]
+    slacks = {figure: value for (figure, _), value in read_figures(slack_path, "*").items()}
+    overflow = {route: value for (_, route), value in read_figures(overflow_path, "overflow_tracks").items()}
+    rows = [line.split()[0] for line in open(pending_path) if line.strip() and not line.startswith("#")]
 
     misses = 0
-    for figure, prefix in FIGURES.items():
-        if figure not in figures:
-            print(f"FAIL: {figure} missing from {sys.argv[1]}")
+    for figure, prefix in SLACK_FIGURES.items():
+        if figure not in slacks:
+            print(f"FAIL: {figure} missing from {slack_path}")
             misses += 1
             continue
-        value = figures[figure]
+        value = slacks[figure]
         listed = any(row.startswith(prefix) for row in rows)
         if value < 0 and not listed:
             print(f"FAIL: {figure} {value:.3f} ns and no pending row under {prefix}")
@@ -35,10 +53,25 @@ def main():
         else:
             note = " (listed as pending)" if value < 0 else ""
             print(f"ok: {figure} {value:.3f} ns{note}")
+
+    for route in OVERFLOW_ROUTES:
+        if route not in overflow:
+            print(f"FAIL: the {route} global route is missing from {overflow_path}")
+            misses += 1
+            continue
+        tracks = int(overflow[route])
+        listed = OVERFLOW_ROW in rows
+        if tracks > 0 and not listed:
+            print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity and no pending row {OVERFLOW_ROW}")
+            misses += 1
+        else:
+            note = " (listed as pending)" if tracks > 0 else ""
+            print(f"ok: {route} global route overflow {tracks} tracks{note}")
+
     if misses:
-        print("FAIL routed slack")
+        print("FAIL routed design")
         return 1
-    print("PASS routed slack")
+    print("PASS routed design")
     return 0
 
 

@@ -8,8 +8,32 @@ set_routing_capacity
 
 # Global route
 # A route over the physical tracks is an error of the router and stops the
-# stage. Overflow against the adjusted capacity is only reported.
+# stage. Overflow against the adjusted capacity is written to the
+# congestion report, one entry for each gcell edge with the tracks it is
+# over. Each route's total goes to global_route_overflow.txt, which the
+# routed-design gate (checks/route_gate.py) compares with the pending list.
+proc overflow_tracks {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set entries [regexp -all -line {^violation type: } $text]
+  set tracks 0
+  foreach {- over} [regexp -all -inline -line {congestion:(\d+)\s*$} $text] {
+    incr tracks $over
+  }
+  if {[regexp -all -line {congestion:} $text] != $entries} {
+    error "unparsed entries in $report"
+  }
+  return $tracks
+}
+
+file delete $layout_dir/congestion.rpt $layout_dir/congestion_incremental.rpt
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
+set overflow_record [open $layout_dir/global_route_overflow.txt w]
+puts $overflow_record "overflow_tracks first [overflow_tracks $layout_dir/congestion.rpt]"
 
 # Repair on the global routes
 # Setup is repaired to 0.2 ns, because sign-off times the slow corner with
@@ -27,6 +51,8 @@ global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_incremental.rpt
+puts $overflow_record "overflow_tracks repaired [overflow_tracks $layout_dir/congestion_incremental.rpt]"
+close $overflow_record
 check_placement -verbose
 global_connect
 set antennas [check_antennas -report_file $layout_dir/antennas_global_route.rpt]

@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Global placement
 # The macros, the pins and the slice registers are fixed, so the placer
 # spreads the rest around them. The chains are stitched on this placement.
-set_routing_capacity
+set_routing_capacity placement
 global_placement -timing_driven -routability_driven -density 0.65
 
 estimate_parasitics -placement

@@ -141,15 +141,28 @@ proc clear_repair_margins {} {
 }
 
 # Routing layers and capacity
-# Metal1 is left to the rails and the cells' pins. Capacity is taken off
-# Metal2 and Metal3 most, where the pins and the channels crowd, which
-# spares the detailed router long searches there. The placer reads the
-# same figures, so that it makes room where the router will need it.
-proc set_routing_capacity {} {
+# Metal1 is left to the rails and the cells' pins. For placement, capacity
+# is taken off Metal2 and Metal3 most, where the pins and the channels
+# crowd, so that the routability-driven placer makes room where the
+# router will need it.
+# The routing stages keep a tenth of Metal2 and Metal3 back for the pins'
+# access and none above. With the placement's figures the global routes
+# ended some 5,200 tracks over that reduced capacity (all within the
+# physical tracks), at the west mouths of the peak-list channels and
+# beside the corridor east of the column, where all traffic between the
+# lanes and the vote unit must pass; the detailed router then took only
+# 41 s, so the larger reserve bought nothing.
+proc set_routing_capacity {{use routing}} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  if {$use eq "placement"} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  } else {
+    set_global_routing_layer_adjustment Metal2 0.1
+    set_global_routing_layer_adjustment Metal3 0.1
+    set_global_routing_layer_adjustment Metal4-Metal5 0.0
+  }
 }
 
 # Detailed route with its check
