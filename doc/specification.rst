@@ -470,9 +470,15 @@ slot, and the script writes the slice placement record.
 
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so
 signals cross them only on Metal5. The grid has Metal1 rails, TopMetal1
-straps at a 75.6 um pitch that carry the block's supply pins, and Metal5
+straps at a 75.6 um pitch (VDD and VSS alternating, so 151.2 um from one
+VDD strap to the next) that carry the block's supply pins, and Metal5
 straps only over the macros, where they cross the macros' Metal4 supply
-pins. TopMetal2 is left to the chip. Static drop is judged with feed
+pins. Each TopMetal1 strap reaches the rails through a via stack at every
+row, which takes the vertical tracks under it; the straps therefore stay
+at least 19 um from the macros' upright edges, where the routes between
+the column and the vote unit run. Rows stay 2.2 um clear of the macros'
+upper and lower edges, so that the NWell of a flipped row keeps 1.8 um
+from the macros' bit-cell NWell (NW.b1). TopMetal2 is left to the chip. Static drop is judged with feed
 points where the chip's TopMetal2 straps cross our pins, not along whole
 pins.
 

@@ -15,9 +15,16 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 # The TopMetal1 straps are the block's supply pins. The chip's TopMetal2
 # straps cross them, so TopMetal2 is left free here.
+# A strap's via stack at each rail takes the vertical tracks of Metal2 to
+# Metal5 under it along the strap's whole length. With straps every
+# 37.8 um, they took some 8% of the vertical tracks, and the global routes
+# of the vote unit still ran over capacity next to the column; the drop was
+# 0.16% of the 3% allowed. The straps are therefore 75.6 um apart, and set
+# so that each stays 19 um or more from the macros' upright edges, where
+# the routes between the column and the vote unit run.
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 151.2 -offset 72.68 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
