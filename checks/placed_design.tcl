@@ -54,14 +54,15 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "FIGURE utilization_pct [format %.1f $utilization]"
 report [expr {$utilization >= 55.0 && $utilization <= 75.0}] "utilization [format %.1f $utilization]% (62% at the start, at most 75% placed)"
 
-# Macros: count, orientation, keep-out
+# Macros: count, orientation, keep-out (the floorplan's row halo: 10 um at the
+# ends, 2.2 um above and below for NW.b1)
 report [expr {[llength $macros] == 12}] "[llength $macros] macros (12)"
 foreach inst $macros {
   set orient [$inst getOrient]
   report [expr {$orient in {R0 MX}}] "[$inst getName] orientation $orient (R0 or MX)"
 }
 set halo_x 10.0
-set halo_y 1.0
+set halo_y 2.2
 set intruders 0
 foreach macro $macros {
   set box [$macro getBBox]
