@@ -155,3 +155,13 @@ check-floorplan-fault: $(LAYOUT_DIR)/placed.def
 # The test command of CI
 test:
 	tests/run_all.sh
+
+# The whole sign-off: every result built again from the committed files,
+# then the own checks, the hand-off views and the sign-off command
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR)
+	$(MAKE) layout
+	$(MAKE) checks
+	$(MAKE) handoff
+	signoff run signoff/$(TOP).toml

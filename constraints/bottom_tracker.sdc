@@ -50,7 +50,11 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# A timing view of the block for the chip (::timing_view) leaves the drivers
+# out, since the chip's own cells drive the ports there.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 # Library fanout limit, repeated here so that synthesis buffers for it

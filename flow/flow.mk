@@ -85,3 +85,34 @@ eco: $(LAYOUT_ECO)
 gds: $(LAYOUT_DIR)/final.gds
 layout: place route gds $(LAYOUT_DIR)/final.png
 layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, with only
+# that corner's views loaded; the slow session also writes the LEF
+# abstract. The rest are copies of the routed design's files, the
+# constraints, and the reports of the own checks (run 'make checks' first).
+HANDOFF_DIR ?= $(BUILD)/handoff
+handoff_session = mkdir -p $(HANDOFF_DIR) && LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_CORNER=$(1) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(LAYOUT_SDC) taskset -c $(LAYOUT_CPUS) \
+  $(PNR) -no_init -exit -log $(HANDOFF_DIR)/$(1).log flow/handoff.tcl
+HANDOFF_COPIES := final.gds:$(TOP).gds final.v:$(TOP).v final.spef:$(TOP).spef
+
+$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef &: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
+	$(call handoff_session,slow)
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
+	$(call handoff_session,fast)
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).lef \
+		$(LAYOUT_DIR)/final.gds $(LAYOUT_FINAL)
+	@for pair in $(HANDOFF_COPIES); do \
+		cp $(LAYOUT_DIR)/$${pair%%:*} $(HANDOFF_DIR)/$${pair#*:}; \
+	done
+	cp $(LAYOUT_SDC) $(HANDOFF_DIR)/$(TOP).sdc
+	@for report in $(BUILD)/checks/power/busy.power.txt $(BUILD)/checks/slices/slice_placement.csv; do \
+		test -s $$report || { echo "handoff: FAIL (missing $$report: run make checks)"; exit 1; }; \
+	done
+	cp $(BUILD)/checks/power/busy.power.txt $(HANDOFF_DIR)/$(TOP)_power.txt
+	cp $(BUILD)/checks/slices/slice_placement.csv $(HANDOFF_DIR)/$(TOP)_slice_placement.csv
+	@ls $(HANDOFF_DIR)
