@@ -97,22 +97,22 @@ table read as 0 and ignore writes.
 Registers
 ~~~~~~~~~
 
-========= ============= ====== ======== ===============================================
-Offset    Name          Access Reset    Fields
-========= ============= ====== ======== ===============================================
-0x00      CONTROL       W      0        bit 0 APPLY, bit 1 CLEAR; reads as 0
-0x04      STATUS        R      0        bit 0 BUSY: a settings handshake is in flight
-0x08      IRQ_STATUS    R/W1C  0        bit 0 PING_DONE, bit 1 FRAMING_ERROR,
-                                        bit 2 APPLY_IGNORED, bit 3 LENGTH_REFUSED
-0x0C      IRQ_ENABLE    RW     0        bits 3:0, one for each IRQ_STATUS bit
-0x10      BEAM_LENGTH   RW     256      bits 12:0 N, 64 to 4,096
+========= ============= ====== ========== ===============================================
+Offset    Name          Access Reset      Fields
+========= ============= ====== ========== ===============================================
+0x00      CONTROL       W      0          bit 0 APPLY, bit 1 CLEAR; reads as 0
+0x04      STATUS        R      0          bit 0 BUSY: a settings handshake is in flight
+0x08      IRQ_STATUS    R/W1C  0          bit 0 PING_DONE, bit 1 FRAMING_ERROR,
+                                          bit 2 APPLY_IGNORED, bit 3 LENGTH_REFUSED
+0x0C      IRQ_ENABLE    RW     0          bits 3:0, one for each IRQ_STATUS bit
+0x10      BEAM_LENGTH   RW     256        bits 12:0 N, 64 to 4,096
 0x14      DETECTION     RW     0x00100030 bits 7:0 factor (unsigned 4.4),
-                                        bits 31:16 hysteresis
+                                          bits 31:16 hysteresis
 0x18      VOTE          RW     0x00030804 bits 7:0 base, bits 15:8 slope,
-                                        bits 21:16 vote minimum
+                                          bits 21:16 vote minimum
 0x1C      SEABED        RW     0x10202040 bits 11:0 gate half-width, bits 14:12 k,
-                                        bits 23:16 rise, bits 31:24 decay
-========= ============= ====== ======== ===============================================
+                                          bits 23:16 rise, bits 31:24 decay
+========= ============= ====== ========== ===============================================
 
 Bits that the table does not name read as 0.
 

@@ -141,15 +141,15 @@ Peak-list memory
 
 The list of a beam is one 128-bit word:
 
-============== ============================================
-Bits           Field
-============== ============================================
-21i+11 : 21i   range of entry i (i = 0 to 5)
-21i+19 : 21i+12 log amplitude of entry i
-21i+20         valid of entry i
-126            first-return flag
-127            0
-============== ============================================
+================ ============================================
+Bits             Field
+================ ============================================
+21i+11 : 21i     range of entry i (i = 0 to 5)
+21i+19 : 21i+12  log amplitude of entry i
+21i+20           valid of entry i
+126              first-return flag
+127              0
+================ ============================================
 
 An invalid entry is all zeros, and so are the fields of entries K and up
 when K is below 6. The word of row ``e`` and azimuth ``a`` is in bank
@@ -263,35 +263,35 @@ Units
 
 One module per file. Storage is for K = 6.
 
-==================== ======================================================= ======================
-Module               Function                                                Main storage
-==================== ======================================================= ======================
-``bottom_tracker``   Top: wiring, reset synchronizer, scan ports
-``tracker_pkg``      Settings type and reset values
-``stream_input``     Input register, sample, group and ping counters,        about 160 flops
-                     framing, drain, ``bf_tready``
-``cfar_lane`` (x8)   Window, sums, threshold, peaks, log amplitude, K-best   37 x 16 window, about
-                     list                                                    880 flops each
-``peak_writer``      Writes a group's eight lists into the four banks in
-                     two cycles
-``peak_bank`` (x4)   Two 256x64 macros, their read registers                 128 read flops
-``vote_sequencer``   Raster order, bank rotation, read issue, stall, vote
-                     start and end
-``vote_window``      3 x 3 window of lists, tolerance bounds of the centre   1,134 + 156 flops
-``vote_counter``     288 range comparisons, counts, consistency              288 + 48 flops
-``bottom_picker``    Gate test, bottom, obstacles, seabed update, record
-``seabed_store``     Four 256x32 banks, read, write, clear sweep             96 read flops
-``record_output``    Output register and two-entry skid buffer, stall        384 flops
-``host_registers``   AHB-Lite slave, registers, settings copy, interrupt     about 500 flops
+===================== ======================================================= ======================
+Module                Function                                                Main storage
+===================== ======================================================= ======================
+``bottom_tracker``    Top: wiring, reset synchronizer, scan ports
+``tracker_pkg``       Settings type and reset values
+``stream_input``      Input register, sample, group and ping counters,        about 160 flops
+                      framing, drain, ``bf_tready``
+``cfar_lane`` (x8)    Window, sums, threshold, peaks, log amplitude, K-best   37 x 16 window, about
+                      list                                                    880 flops each
+``peak_writer``       Writes a group's eight lists into the four banks in
+                      two cycles
+``peak_bank`` (x4)    Two 256x64 macros, their read registers                 128 read flops
+``vote_sequencer``    Raster order, bank rotation, read issue, stall, vote
+                      start and end
+``vote_window``       3 x 3 window of lists, tolerance bounds of the centre   1,134 + 156 flops
+``vote_counter``      288 range comparisons, counts, consistency              288 + 48 flops
+``bottom_picker``     Gate test, bottom, obstacles, seabed update, record
+``seabed_store``      Four 256x32 banks, read, write, clear sweep             96 read flops
+``record_output``     Output register and two-entry skid buffer, stall        384 flops
+``host_registers``    AHB-Lite slave, registers, settings copy, interrupt     about 500 flops
 ``settings_crossing`` Settings handshake into ``clk``, pending and active
-                     sets, clear request
-``event_crossing``   Events into ``hclk`` by four-phase handshake
-``sram_256x64``,     Wrappers of the kit's cells
+                      sets, clear request
+``event_crossing``    Events into ``hclk`` by four-phase handshake
+``sram_256x64``,      Wrappers of the kit's cells
 ``sram_256x32``,
 ``clock_gate``,
 ``sync_cell``,
 ``reset_sync``
-==================== ======================================================= ======================
+===================== ======================================================= ======================
 
 The storage column counts the registers as written. Synthesis keeps
 fewer, because the vote never reads a neighbour's log amplitude: 702 of
@@ -437,19 +437,19 @@ The die is a 4:3 rectangle whose core holds the cells and the macros at
 
 ::
 
-              north: scan ports
-  +--------------------------------------------------------------+
-  | lane 0 |      | bank 0 pair: macro, channel, macro | seabed 0,1   |
-W | lane 4 |      |                                    |              | E
-  | lane 1 | input| bank 1 pair                        |  vote window |
-bf| lane 5 |      |                                    |  comparators | rec
-  | lane 2 |      | bank 2 pair                        |  picker,     |
-  | lane 6 |      |                                    |  output      |
-  | lane 3 |      | bank 3 pair                        | seabed 2,3   |
-  | lane 7 |      |                                    |              |
-  |        host registers, crossings (south)                          |
-  +--------------------------------------------------------------+
-              south: ahb_*, irq, clocks, resets
+                  north: scan ports
+       +-------------------------------------------------------------------+
+       | lane 0 |      | bank 0 pair: macro, channel, macro | seabed 0,1   |
+     W | lane 4 |      |                                    |              | E
+       | lane 1 | input| bank 1 pair                        |  vote window |
+    bf | lane 5 |      |                                    |  comparators | rec
+       | lane 2 |      | bank 2 pair                        |  picker,     |
+       | lane 6 |      |                                    |  output      |
+       | lane 3 |      | bank 3 pair                        | seabed 2,3   |
+       | lane 7 |      |                                    |              |
+       |        host registers, crossings (south)                          |
+       +-------------------------------------------------------------------+
+                  south: ahb_*, irq, clocks, resets
 
 The peak-list macros form one column of four facing pairs in the middle of
 the die. In each pair the lower macro is mirrored (MX), so that both pin
