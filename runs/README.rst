@@ -18,9 +18,20 @@ place-2      uncommitted  detailed placement -1.486   -198.8    n/a       n/a   
 place-3      16a4cbd      detailed placement +0.381   0         -0.526    n/a        n/a   not kept
 route-1      uncommitted  detailed routing   +0.026   0         +0.004    n/r        0     1,217,034
 route-2      6c5282b      detailed routing   +0.216   0         +0.080    5,654      0     1,262,329
+route-3      uncommitted  detailed routing   +0.219   0         +0.055    4,518      0     1,242,253
+route-4      uncommitted  global routing     n/a      n/a       n/a       2          n/a   n/a
+route-5      uncommitted  global routing     n/a      n/a       n/a       1          n/a   n/a
+route-6      uncommitted  global routing     n/a      n/a       n/a       2          n/a   n/a
+route-7      uncommitted  detailed routing   +0.308   0         +0.084    1          0     1,231,245
+route-8      a5fb639      detailed routing   +0.356   0         +0.069    1          0     1,237,445
+route-9      uncommitted  detailed routing   +0.204   0         +0.048    3          0     1,263,744
 ============ ============ ================== ======== ========= ========= ========== ===== ===========
 
-Setup and hold of place-1 to place-3 are with ideal clocks. ``n/a`` marks a
+Overflow is that of the first global route, in tracks over the adjusted
+capacity; route-4 to route-6 stopped there, since the stage then stopped on
+any overflow. Setup and hold of place-1 to place-3 are with ideal clocks. ``n/a`` marks a
 figure that the stage does not give, ``not kept`` one whose log was
 overwritten before it was read, and ``n/r`` one that was not recorded. Runs marked ``uncommitted`` ran on the RTL
-and scripts before they landed in 9d536d5 and 16a4cbd.
+and scripts before they landed in 9d536d5 and 16a4cbd (synth-1, place-1,
+place-2, route-1), or on flow scripts that landed later or were taken back
+(route-3 to route-7 and route-9; see each record).
