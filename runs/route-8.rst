@@ -96,3 +96,23 @@ figures, against which the record check compares later runs.
 
 The only item still open is the project's own: one track of global-route
 overflow (``global_route_overflow`` in signoff/pending).
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit 77e0c2b synthesized, laid
+out, ran the own checks, wrote the hand-off views and ran the sign-off
+command, in 69 minutes. The own checks passed
+as above (idle power 1.57%), and the command ended:
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  SIGNOFF PASS bottom_tracker: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults
+
+The clone lay outside the project's own folder, so the lock had no master
+copy to compare with there; in the recorded run above the lock check ran
+and passed. Every other check gave the same result as the recorded run,
+and the record check found its figures within 2% of runs/signoff.csv.
