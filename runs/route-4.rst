@@ -1,7 +1,7 @@
 route-4: routing capacity close to the tracks
 =============================================
 
-The issue asked for global routing without overflow. route-2 and route-3
+Global routing is to end without overflow. route-2 and route-3
 ended 4,518 to 6,301 tracks over the adjusted capacity (none over the
 physical tracks), with 65% of Metal2, 50% of Metal3 and 15% above held
 back; detailed routing then took 41 s, so that reserve bought no run time.

@@ -108,7 +108,7 @@ as above (idle power 1.57%), and the command ended:
 ::
 
   PASS  record       20 of 20 items passed, 0 s
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no master copy of the locked files beside the clone)
   SIGNOFF PASS bottom_tracker: 29 passed; not applicable: lock, frozen,
   rebuilt, levels, faults
 
