@@ -87,3 +87,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_ping_cycles"
 max = 34000
+
+# Outline fixed at RTL freeze: 2,116.80 x 1,587.60 um, the 4:3 rectangle at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3361000
