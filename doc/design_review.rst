@@ -6,7 +6,8 @@ requirements, following a ping cycle by cycle, working the limits, errors,
 resets and mode changes, and recomputing the budgets from the kit's
 Liberty, LEF and datasheets. A second reading of the plan added S1 to S3.
 Each finding below held for the plan as it then stood. The last column
-names the testbench run (``+test=NAME``) or the flow run that covers it.
+names the testbench run (``+test=NAME``) or the flow run that covers it,
+and for an item covered by a run the figure that it measured.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +70,8 @@ names the testbench run (``+test=NAME``) or the flow run that covers it.
      - Serious
      - A gate on the input register (``bf_tvalid & bf_tready``), and the
        host registers and settings copy gated by their write strobes.
-     - Own count of gated flops on the final netlist
+     - Own count of gated flops on the final netlist: 99.53% on route-8
+       (``make checks``)
    * - R8
      - ``bf_tready`` rose when the last read was captured, eight records
        before the end of the vote.
@@ -102,19 +104,22 @@ names the testbench run (``+test=NAME``) or the flow run that covers it.
      - Minor
      - Read registers at the macro pins on their pair's gate. The macro
        clock may be scheduled early.
-     - Placed and routed slack of the read paths at the slow corner
+     - Slack of the read paths at the slow corner: +0.435 ns in the whole
+       sign-off run on route-8 (runs/closure.rst)
    * - R13
      - Macro hold figures were misquoted (address 0.85 ns at slow, DIN
        0.41 ns at fast).
      - Minor
      - About two delay cells a pin in the channel.
-     - Hold slack into the macros at both corners
+     - Hold slack into the macros: +0.228 ns at fast and +0.635 ns at
+       slow in the whole sign-off run on route-8 (runs/closure.rst)
    * - R14
      - The lane slice was packed at 100%, so an upsized flop pushes its
        neighbours past the 5 um limit.
      - Minor
      - Slot pitch of about 20 um, about 740 um per lane.
-     - Slice placement check after routing
+     - Slice placement check after routing: 5,438 slot registers, largest
+       distance 0.000 um on route-8 (``make checks``)
    * - R15
      - The requirements give only the largest beam length.
      - Minor

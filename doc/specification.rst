@@ -136,6 +136,13 @@ The first-return flag is set when the beam's first peak is placed, and is
 cleared for the rest of the beam when entry 0 is removed. So it says that
 entry 0 is the beam's first detection.
 
+The log amplitude only chooses which K peaks a lane keeps. It is stored in
+the peak-list entry, but neither the vote nor the record reads it, so
+synthesis removes its bits from the vote window and from the banks' read
+registers: 702 of the vote window's 1,134 bits and 79 of each bank's 128
+read registers remain. The record format stands as it is for this
+release.
+
 Peak-list memory
 ~~~~~~~~~~~~~~~~
 
@@ -264,7 +271,7 @@ Units
 One module per file. Storage is for K = 6.
 
 ===================== ======================================================= ======================
-Module                Function                                                Main storage
+Module                Function                                                Main storage, planned
 ===================== ======================================================= ======================
 ``bottom_tracker``    Top: wiring, reset synchronizer, scan ports
 ``tracker_pkg``       Settings type and reset values
@@ -293,10 +300,10 @@ Module                Function                                                Ma
 ``reset_sync``
 ===================== ======================================================= ======================
 
-The storage column counts the registers as written. Synthesis keeps
-fewer, because the vote never reads a neighbour's log amplitude: 702 of
-the vote window's 1,134 bits and 79 of each bank's 128 read registers
-remain. The lanes have 942 flops each, and the fabric domain 240.
+The storage column gives the registers as planned. Synthesis keeps fewer
+in the vote window and the read registers, for the reason given under
+Peak list. After synthesis (synth-2) the lanes have 942 flops each, and
+the fabric domain 240.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -404,9 +411,10 @@ its event was reported before the reset or arrived during it. What each
 reset does alone, and its minimum length, is given in the Interface
 specification, Resets.
 
-Scan. Sixteen chains: fifteen on ``clk`` (about 720 flops each) and one
-on ``hclk`` (about 500), none over 1,000, stitched by location after
-placement. ``scan_en`` drives the test enable of every clock gate, so
+Scan. Sixteen chains: fifteen on ``clk`` and one on ``hclk``, none over
+1,000 flops, stitched by location after placement. In route-8 the
+``clk`` chains hold 687 flops (thirteen) or 686 (two), and the ``hclk``
+chain 240. ``scan_en`` drives the test enable of every clock gate, so
 that capture uses the functional enables and a gate whose enable is stuck
 off is seen. ``scan_mode`` only holds the reset synchronizer released. No
 chain ends on a synchronizer's first stage.
@@ -486,8 +494,8 @@ Sizes
 -----
 
 K is set from the first full synthesis. At K = 6, the largest value the
-architecture accepts, synthesis gives about 52,600 cells, half the planned
-100,000, so K stays at 6. The counts are in the run records.
+architecture accepts, synthesis gives 52,756 cells (synth-2), half the
+planned 100,000, so K stays at 6. The counts are in the run records.
 
 The RTL was frozen on 2026-12-22, once the testbench runs covered 99.6% of
 its lines and 99.1% of its branches. The outline was fixed with it. A later
@@ -513,8 +521,9 @@ Macro input hold            DIN 1.05 ns and address 0.85 ns at slow, DIN 0.41 ns
                             met by about two delay cells a pin in the channel
 Input ports                 6.45 - 2.9 - 0.19 leaves 3.36 ns to the input register
 Record ready                6.45 - 2.6 - 0.19 leaves 3.66 ns into the skid buffer control
-Flops                       about 10,300 on ``clk`` (fifteen chains of about 690) and 240
-                            on ``hclk`` (one chain)
+Flops                       planned at about 10,300 on ``clk`` and 240 on ``hclk``;
+                            route-8 has 10,303 (fifteen chains of 686 or 687) and 240
+                            (one chain)
 Static drop                 3% per rail
 Idle power                  standard-cell power between pings at most 15% of the sustained
                             workload's

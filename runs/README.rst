@@ -35,3 +35,8 @@ overwritten before it was read, and ``n/r`` one that was not recorded. Runs mark
 and scripts before they landed in 9d536d5 and 16a4cbd (synth-1, place-1,
 place-2, route-1), or on flow scripts that landed later or were taken back
 (route-3 to route-7 and route-9; see each record).
+
+``signoff.csv`` holds the main figures of the whole sign-off run that the
+sign-off command compares against (its ``record`` check), and
+``closure.rst`` the worst slack of each path class in that run, sorted by
+``closure_classes.py`` from the run's endpoint table.

@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Worst slack of each path class in a whole sign-off run.
+
+usage: closure_classes.py TIMING_DIR
+
+TIMING_DIR is the sign-off run's timing folder (OUT/timing). Each class
+prints its worst endpoint line from the run's sta.tsv, for the closure
+record in runs/closure.rst. An unparsed slack line, or a class with no
+endpoint, fails.
+"""
+import os
+import re
+import sys
+
+SETUP_CLASSES = [
+    ("macro read into the read registers", lambda s, e: "u_macro/A_DOUT" in s and ".read_data[" in e),
+    ("lane window, sums and threshold", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(window|sum_|greater_sum|threshold)", e)),
+    ("lane compare, run rule and log amplitude", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(cell_|best_|peak_|tested_|in_run|last_|first_\d)", e)),
+    ("peak insertion", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(entry_|fill_count|first_return|list_ready)", e)),
+    ("vote window", lambda s, e: e.startswith("u_window.")),
+    ("vote comparators and counts", lambda s, e: e.startswith("u_counter.")),
+    ("bottom picker and seabed update", lambda s, e: e.startswith(("u_picker.", "u_seabed."))),
+    ("record output and skid buffer", lambda s, e: e.startswith("u_output.")),
+    ("host registers", lambda s, e: e.startswith("u_host.") and not s.startswith("ahb_")),
+]
+INPUTS = [
+    ("input ports bf_*", ("bf_",)),
+    ("input port rec_tready", ("rec_tready",)),
+    ("input ports ahb_*, hresetn", ("ahb_", "hresetn")),
+]
+OUTPUTS = [
+    ("output port bf_tready", ("bf_tready",)),
+    ("output ports rec_*", ("rec_",)),
+    ("output ports ahb_*, irq", ("ahb_", "irq")),
+]
+HOLD_CLASSES = [
+    ("into the macros", lambda s, e: "u_macro/" in e),
+    ("scan paths", lambda s, e: e.endswith("/SCD")),
+]
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def read_run(path):
+    clocks = {}
+    slacks = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "sink":
+            clocks[instance(fields[2])] = fields[1]
+        elif fields[0] == "slack":
+            if len(fields) != 7:
+                raise SystemExit(f"FAIL: unparsed slack line {number} of {path}")
+            side, check, to_port, value, end, start = fields[1:]
+            slacks.append((side, check, to_port == "1", float(value), end, start, line.rstrip("\n")))
+    return clocks, slacks
+
+
+def worst(rows, label):
+    if not rows:
+        raise SystemExit(f"FAIL: no endpoint in class '{label}'")
+    row = min(rows, key=lambda row: row[3])
+    print(f"{label:45s} {row[3]:+.3f}")
+    print(f"    {row[6]}")
+    return row
+
+
+def clock_of(clocks, pin):
+    # The SRAMs all run on clk and have no entry of their own
+    name = instance(pin)
+    if name in clocks:
+        return clocks[name]
+    if name.endswith("u_macro"):
+        return "clk"
+    raise SystemExit(f"FAIL: no clock for {pin}")
+
+
+def is_port(pin):
+    return "/" not in pin
+
+
+def main():
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: closure_classes.py TIMING_DIR")
+    timing = sys.argv[1]
+
+    clocks, slacks = read_run(os.path.join(timing, "func", "slow_1p08V_125C", "sta.tsv"))
+    setup = [row for row in slacks if row[0] == "max" and row[1] in ("setup", "output setup")]
+    print("func, slow, setup")
+    internal = [row for row in setup if not row[2] and not is_port(row[5]) and not row[4].endswith("/GATE")]
+    same_clock = [row for row in internal if not row[4].endswith("/SCD") and clock_of(clocks, row[4]) == clock_of(clocks, row[5])]
+    for label, test in SETUP_CLASSES:
+        worst([row for row in same_clock if test(row[5], row[4])], label)
+    worst([row for row in setup if row[4].endswith("/GATE") and not is_port(row[5])], "clock gate enables")
+    for label, prefixes in INPUTS:
+        worst([row for row in setup if is_port(row[5]) and row[5].startswith(prefixes)], label)
+    for label, prefixes in OUTPUTS:
+        worst([row for row in setup if row[2] and row[4].startswith(prefixes)], label)
+    worst([row for row in internal if clock_of(clocks, row[4]) != clock_of(clocks, row[5])], "crossing bounds")
+    worst([row for row in setup if row[5].startswith("scan_") or row[4].startswith("scan_")], "scan ports")
+    worst([row for row in slacks if row[0] == "max" and row[1] == "recovery"], "reset recovery")
+
+    for corner in ("fast_1p32V_m40C", "slow_1p08V_125C"):
+        clocks, slacks = read_run(os.path.join(timing, "func", corner, "sta.tsv"))
+        hold = [row for row in slacks if row[0] == "min" and row[1] in ("hold", "output hold")]
+        print(f"func, {corner}, hold")
+        for label, test in HOLD_CLASSES:
+            worst([row for row in hold if test(row[5], row[4])], label)
+        worst([row for row in hold if is_port(row[5]) and not row[5].startswith("scan_")], "input ports")
+        worst([row for row in hold if row[2] and not row[4].startswith("scan_")], "output ports")
+        worst(hold, "all")
+
+    for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
+        clocks, slacks = read_run(os.path.join(timing, "shift", corner, "sta.tsv"))
+        print(f"shift, {corner}")
+        worst([row for row in slacks if row[0] == "max"], "worst setup")
+        worst([row for row in slacks if row[0] == "min"], "worst hold")
+
+
+if __name__ == "__main__":
+    main()
