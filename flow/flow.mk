@@ -116,3 +116,56 @@ handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF
 	cp $(BUILD)/checks/power/busy.power.txt $(HANDOFF_DIR)/$(TOP)_power.txt
 	cp $(BUILD)/checks/slices/slice_placement.csv $(HANDOFF_DIR)/$(TOP)_slice_placement.csv
 	@ls $(HANDOFF_DIR)
+
+# Antenna figures of the hand-off LEF
+# The antenna step checks the abstract's pin figures against the kit's cell
+# LEF, completes any that are missing, and reads the LEF back. The inputs
+# that a word-only slave does not read reach no cell and get no figure.
+HANDOFF_CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+HANDOFF_UNREAD := ahb_addr[0] ahb_addr[1] ahb_size[0] ahb_size[1] ahb_size[2] ahb_trans[0]
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+ANTENNA_REPORT := $(HANDOFF_DIR)/$(TOP)_antenna.txt
+
+# $(1) is the abstract, $(2) the cell LEFs, $(3) the unread pins, $(4) the LEF written and $(5) the report.
+antenna_figures = python3 flow/antenna_lef.py --abstract $(1) --def $(LAYOUT_DIR)/final.def \
+  $(addprefix --cell-lef ,$(2)) --unread $(foreach pin,$(3),'$(pin)') --output $(4) --report $(5)
+# $(1) is the LEF and $(2) the log; a warning of the reader fails the step.
+antenna_read = TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(1) TOP=$(TOP) $(OPENROAD) -python -no_init -exit flow/antenna_read.py \
+  > $(2) 2>&1 && ! grep -q '\[WARNING\|\[ERROR' $(2)
+
+$(ANTENNA_REPORT): flow/antenna_lef.py flow/antenna_read.py $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	$(call antenna_figures,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CELL_LEFS),$(HANDOFF_UNREAD),$(HANDOFF_DIR)/$(TOP).lef,$@)
+	@$(call antenna_read,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/antenna_read.log) \
+		|| { tail -n 20 $(HANDOFF_DIR)/antenna_read.log; echo "antenna read-back: FAIL"; exit 1; }
+	@grep "^pin\|^antenna" $(HANDOFF_DIR)/antenna_read.log
+
+# The antenna steps must fail on a kit LEF without gate areas, on pins that
+# reach no cell and are not listed as unread, and on a LEF figure that the
+# reader cannot place on a layer.
+ANTENNA_FAULT_DIR := $(BUILD)/checks/fault/antenna
+.PHONY: handoff-antenna-fault
+handoff-antenna-fault: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	@mkdir -p $(ANTENNA_FAULT_DIR)
+	sed '/ANTENNAGATEAREA/d' $(firstword $(HANDOFF_CELL_LEFS)) > $(ANTENNA_FAULT_DIR)/no_gate_area.lef
+	@if $(call antenna_figures,$(HANDOFF_DIR)/$(TOP).lef,$(ANTENNA_FAULT_DIR)/no_gate_area.lef $(wordlist 2,3,$(HANDOFF_CELL_LEFS)),$(HANDOFF_UNREAD),$(ANTENNA_FAULT_DIR)/gate.lef,$(ANTENNA_FAULT_DIR)/gate.txt) \
+		> $(ANTENNA_FAULT_DIR)/gate.log 2>&1; then \
+		echo "FAIL: the antenna step passed a kit LEF without gate areas"; exit 1; \
+	else \
+		grep -m 2 "MISS" $(ANTENNA_FAULT_DIR)/gate.log; tail -n 1 $(ANTENNA_FAULT_DIR)/gate.log; \
+	fi
+	@if $(call antenna_figures,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CELL_LEFS),,$(ANTENNA_FAULT_DIR)/unread.lef,$(ANTENNA_FAULT_DIR)/unread.txt) \
+		> $(ANTENNA_FAULT_DIR)/unread.log 2>&1; then \
+		echo "FAIL: the antenna step passed pins that reach no cell"; exit 1; \
+	else \
+		grep -m 2 "MISS" $(ANTENNA_FAULT_DIR)/unread.log; tail -n 1 $(ANTENNA_FAULT_DIR)/unread.log; \
+	fi
+	awk '/ANTENNAGATEAREA/ && !done { sub(/LAYER [A-Za-z0-9]+/, "LAYER Metal9"); done = 1 } { print }' \
+		$(HANDOFF_DIR)/$(TOP).lef > $(ANTENNA_FAULT_DIR)/bad_layer.lef
+	@if $(call antenna_read,$(ANTENNA_FAULT_DIR)/bad_layer.lef,$(ANTENNA_FAULT_DIR)/bad_layer.log); then \
+		echo "FAIL: the read-back passed a figure on an unknown layer"; exit 1; \
+	else \
+		grep -m 2 "WARNING\|ERROR\|MISS" $(ANTENNA_FAULT_DIR)/bad_layer.log; \
+	fi
+	@echo "PASS: the antenna steps fail on each bad input"
