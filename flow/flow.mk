@@ -103,8 +103,8 @@ $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef &: flow/handoff.tcl $(L
 $(HANDOFF_DIR)/$(TOP)_fast.lib: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
 	$(call handoff_session,fast)
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).lef \
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP).lef \
 		$(LAYOUT_DIR)/final.gds $(LAYOUT_FINAL)
 	@for pair in $(HANDOFF_COPIES); do \
 		cp $(LAYOUT_DIR)/$${pair%%:*} $(HANDOFF_DIR)/$${pair#*:}; \
@@ -113,11 +113,10 @@ handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF
 	@for report in $(BUILD)/checks/power/busy.power.txt $(BUILD)/checks/slices/slice_placement.csv; do \
 		test -s $$report || { echo "handoff: FAIL (missing $$report: run make checks)"; exit 1; }; \
 	done
-	cp $(BUILD)/checks/power/busy.power.txt $(HANDOFF_DIR)/$(TOP)_power.txt
 	cp $(BUILD)/checks/slices/slice_placement.csv $(HANDOFF_DIR)/$(TOP)_slice_placement.csv
 	@ls $(HANDOFF_DIR)
 
-# Antenna figures of the hand-off LEF
+# Antenna figures, power report and manifest of the hand-off
 # The antenna step checks the abstract's pin figures against the kit's cell
 # LEF, completes any that are missing, and reads the LEF back. The inputs
 # that a word-only slave does not read reach no cell and get no figure.
@@ -169,3 +168,20 @@ handoff-antenna-fault: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 		grep -m 2 "WARNING\|ERROR\|MISS" $(ANTENNA_FAULT_DIR)/bad_layer.log; \
 	fi
 	@echo "PASS: the antenna steps fail on each bad input"
+
+# Power report from the outputs of the idle power check
+POWER_REPORT := $(HANDOFF_DIR)/$(TOP)_power.txt
+POWER_CHECK_OUTPUTS := $(addprefix $(BUILD)/checks/power/,power.log busy.power.txt idle.power.txt)
+$(POWER_REPORT): flow/power_report.py checks/idle_power.tcl $(wildcard $(POWER_CHECK_OUTPUTS))
+	@mkdir -p $(@D)
+	python3 flow/power_report.py --power-dir $(BUILD)/checks/power --check-script checks/idle_power.tcl \
+		--corner "typical, 1.2 V, 25 C" --corner-views typ_1p20V_25C --netlist $(CHECK_NETLIST) \
+		--top $(TOP) --output $@
+
+# The manifest is written last and fails on a missing or empty view.
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_slow.lib $(TOP)_fast.lib \
+  $(TOP)_power.txt $(TOP)_antenna.txt $(TOP)_slice_placement.csv
+.PHONY: handoff
+handoff: handoff-views $(ANTENNA_REPORT) $(POWER_REPORT)
+	python3 flow/manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --target $@ \
+		--output $(HANDOFF_DIR)/manifest.csv $(HANDOFF_VIEWS)
