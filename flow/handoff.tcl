@@ -32,6 +32,13 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 }
 read_db $layout_dir/final.odb
 
+# The corner's own parasitics, as the sign-off extracts them. They are read
+# before the constraints, which choose the budgets' reference registers by
+# clock arrival, and again after them, since a load set later is timed
+# wrongly until then.
+set spef $out_dir/bottom_tracker_$corner.spef
+read_spef $spef
+
 # Constraints of the func mode after the tree. The timing view leaves out
 # the drivers that the constraints put on the inputs, since the chip's own
 # cells drive the ports there; otherwise a driver's delay would be counted
@@ -41,9 +48,7 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# The flow's parasitics of the routed design (the kit's nominal rules)
-read_spef $layout_dir/final.spef
+read_spef $spef
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
