@@ -157,7 +157,8 @@ test:
 	tests/run_all.sh
 
 # The whole sign-off: every result built again from the committed files,
-# then the own checks, the hand-off views and the sign-off command
+# then the own checks, the hand-off views and the sign-off command, and at
+# last the hand-off parasitics against those that the sign-off extracted
 .PHONY: signoff
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR)
@@ -165,3 +166,4 @@ signoff:
 	$(MAKE) checks
 	$(MAKE) handoff
 	signoff run signoff/$(TOP).toml
+	$(MAKE) handoff-spef-check

@@ -95,12 +95,12 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 handoff_session = mkdir -p $(HANDOFF_DIR) && LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_CORNER=$(1) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(LAYOUT_SDC) taskset -c $(LAYOUT_CPUS) \
   $(PNR) -no_init -exit -log $(HANDOFF_DIR)/$(1).log flow/handoff.tcl
-HANDOFF_COPIES := final.gds:$(TOP).gds final.v:$(TOP).v final.spef:$(TOP).spef
+HANDOFF_COPIES := final.gds:$(TOP).gds
 
-$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef &: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
+$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef &: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(LAYOUT_SDC)
 	$(call handoff_session,slow)
 
-$(HANDOFF_DIR)/$(TOP)_fast.lib: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
+$(HANDOFF_DIR)/$(TOP)_fast.lib: flow/handoff.tcl $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_fast.spef $(LAYOUT_SDC)
 	$(call handoff_session,fast)
 
 .PHONY: handoff-views
@@ -179,9 +179,124 @@ $(POWER_REPORT): flow/power_report.py checks/idle_power.tcl $(wildcard $(POWER_C
 		--top $(TOP) --output $@
 
 # The manifest is written last and fails on a missing or empty view.
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_slow.lib $(TOP)_fast.lib \
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_slow.spef $(TOP)_fast.spef \
+  $(TOP).sdc $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_slow.lib $(TOP)_fast.lib \
   $(TOP)_power.txt $(TOP)_antenna.txt $(TOP)_slice_placement.csv
 .PHONY: handoff
 handoff: handoff-views $(ANTENNA_REPORT) $(POWER_REPORT)
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --target $@ \
 		--output $(HANDOFF_DIR)/manifest.csv $(HANDOFF_VIEWS)
+
+# Hand-off parasitics, constraints and timing checks
+# The corner parasitics come from one extraction of the routed DEF by
+# OpenROAD, as in the sign-off. The constraints of each mode are resolved
+# on the routed database after the tree. handoff-check times the hand-off
+# views in sessions of their own, one corner each.
+HANDOFF_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_SPEF := $(addprefix $(HANDOFF_DIR)/$(TOP),.spef _slow.spef _fast.spef)
+HANDOFF_SDC := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+
+# $(1) is the script, $(2) its log and $(3) the settings of the session
+handoff_timer = mkdir -p $(dir $(2)) && LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+  LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(LAYOUT_SDC) $(3) taskset -c $(LAYOUT_CPUS) \
+  $(PNR) -no_init -exit -log $(2) flow/$(1).tcl > /dev/null \
+  || { tail -n 20 $(2); echo "$(1): FAIL ($(2))"; exit 1; }
+
+$(HANDOFF_SPEF) &: flow/handoff_extract.tcl $(LAYOUT_DIR)/final.def
+	@test -s "$(HANDOFF_TECH_LEF)" || { echo "handoff: FAIL (no technology LEF at '$(HANDOFF_TECH_LEF)')"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
+		LAYOUT_THREADS=$(LAYOUT_THREADS) taskset -c $(LAYOUT_CPUS) \
+		$(OPENROAD) -no_init -exit -log $(HANDOFF_DIR)/extract.log flow/handoff_extract.tcl > /dev/null \
+		|| { tail -n 20 $(HANDOFF_DIR)/extract.log; echo "handoff: FAIL (extraction)"; exit 1; }
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/$(TOP)_%.sdc: flow/handoff_sdc.tcl $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(LAYOUT_SDC)
+	$(call handoff_timer,handoff_sdc,$(HANDOFF_DIR)/sdc_$*.log,HANDOFF_MODE=$*)
+
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Port figures of the block and of each model
+$(HANDOFF_CHECK_DIR)/block_%.tsv: flow/handoff_ports.tcl $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc
+	$(call handoff_timer,handoff_ports,$(HANDOFF_CHECK_DIR)/block_$*.log,HANDOFF_CORNER=$* HANDOFF_VIEW=block HANDOFF_PORTS=$@)
+
+$(HANDOFF_CHECK_DIR)/model_%.tsv: flow/handoff_ports.tcl $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_func.sdc
+	$(call handoff_timer,handoff_ports,$(HANDOFF_CHECK_DIR)/model_$*.log,HANDOFF_CORNER=$* HANDOFF_VIEW=model HANDOFF_PORTS=$@)
+
+# Worst slack of each mode and corner, from the hand-off constraints and
+# from the project's. A name is MODE-CORNER-SOURCE.
+HANDOFF_SLACK := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,handoff project,\
+  $(HANDOFF_CHECK_DIR)/slack-$(mode)-$(corner)-$(source).tsv)))
+handoff_words = $(subst -, ,$*)
+
+$(HANDOFF_SLACK): $(HANDOFF_CHECK_DIR)/slack-%.tsv: flow/handoff_constraints.tcl $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(LAYOUT_SDC)
+	$(call handoff_timer,handoff_constraints,$(HANDOFF_CHECK_DIR)/slack-$*.log,HANDOFF_MODE=$(word 1,$(handoff_words)) \
+		HANDOFF_CORNER=$(word 2,$(handoff_words)) HANDOFF_SOURCE=$(word 3,$(handoff_words)) HANDOFF_SLACK=$@)
+
+.PHONY: handoff-check handoff-spef-check handoff-check-fault handoff-check-constraints-fault
+handoff: $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP).v handoff-check
+
+handoff-check: $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
+		$(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv $(HANDOFF_SLACK)
+	python3 flow/handoff_compare.py models --table $(HANDOFF_CHECK_DIR)/models.rst \
+		--block $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
+		--model $(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv
+	python3 flow/handoff_compare.py constraints --table $(HANDOFF_CHECK_DIR)/constraints.rst \
+		--slack $(HANDOFF_SLACK) --log $(filter %-handoff.log,$(HANDOFF_SLACK:.tsv=.log))
+
+# The hand-off parasitics against those of the last sign-off run
+handoff-spef-check: $(HANDOFF_SPEF)
+	python3 flow/handoff_compare.py parasitics \
+		--ours $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_fast.spef \
+		--theirs $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
+			$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+# The model check must fail on a slow model whose clock-to-output arc of
+# rec_tvalid is 100 ps faster
+HANDOFF_FAULT_DIR := $(HANDOFF_CHECK_DIR)/fault
+handoff-check-fault: $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_DIR)/$(TOP)_slow.lib
+	mkdir -p $(HANDOFF_FAULT_DIR)
+	awk '/pin\("/ { arc = /pin\("rec_tvalid"\)/ } \
+		arc && /cell_(rise|fall)\(/ { table = 1 } \
+		table { line = $$0; out = ""; \
+			while (match(line, /[0-9]+\.[0-9]+/)) { \
+				out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 0.1); \
+				line = substr(line, RSTART + RLENGTH) } \
+			$$0 = out line } \
+		table && /\}/ { table = 0 } { print }' \
+		$(HANDOFF_DIR)/$(TOP)_slow.lib > $(HANDOFF_FAULT_DIR)/faster_arc.lib
+	@cmp -s $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_FAULT_DIR)/faster_arc.lib \
+		&& { echo "FAIL: the faulty model is the same as the slow model"; exit 1; } || true
+	$(call handoff_timer,handoff_ports,$(HANDOFF_FAULT_DIR)/model_slow.log,HANDOFF_CORNER=slow HANDOFF_VIEW=model \
+		HANDOFF_MODEL=$(HANDOFF_FAULT_DIR)/faster_arc.lib HANDOFF_PORTS=$(HANDOFF_FAULT_DIR)/model_slow.tsv)
+	@if python3 flow/handoff_compare.py models --block $(HANDOFF_CHECK_DIR)/block_slow.tsv \
+		--model $(HANDOFF_FAULT_DIR)/model_slow.tsv > $(HANDOFF_FAULT_DIR)/compare.log 2>&1; then \
+		echo "FAIL: the model check passed a model with a faster arc"; exit 1; \
+	else \
+		grep "MISS\|FAIL" $(HANDOFF_FAULT_DIR)/compare.log; echo "PASS: the model check fails on a faster arc"; \
+	fi
+
+# The constraints check must fail on hand-off constraints with 10 ps less
+# setup uncertainty on clk
+handoff-check-constraints-fault: $(HANDOFF_SLACK)
+	rm -rf $(HANDOFF_FAULT_DIR)/constraints
+	mkdir -p $(HANDOFF_FAULT_DIR)/constraints
+	for file in $(TOP).v $(TOP)_slow.spef; do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_FAULT_DIR)/constraints/$$file; done
+	cp $(HANDOFF_CHECK_DIR)/slack-func-slow-project.* $(HANDOFF_FAULT_DIR)/constraints/
+	sed 's/^set_clock_uncertainty -setup 0.19 \[get_clocks clk\]$$/set_clock_uncertainty -setup 0.18 [get_clocks clk]/' \
+		$(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_FAULT_DIR)/constraints/$(TOP)_func.sdc
+	@! cmp -s $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_FAULT_DIR)/constraints/$(TOP)_func.sdc \
+		|| { echo "FAIL: the faulty constraints are the same as the hand-off's"; exit 1; }
+	$(call handoff_timer,handoff_constraints,$(HANDOFF_FAULT_DIR)/constraints/slack-func-slow-handoff.log,\
+		HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/constraints HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SOURCE=handoff \
+		HANDOFF_SLACK=$(HANDOFF_FAULT_DIR)/constraints/slack-func-slow-handoff.tsv)
+	@if python3 flow/handoff_compare.py constraints \
+		--slack $(HANDOFF_FAULT_DIR)/constraints/slack-func-slow-*.tsv $(filter-out %-func-slow-handoff.tsv %-func-slow-project.tsv,$(HANDOFF_SLACK)) \
+		--log $(HANDOFF_FAULT_DIR)/constraints/slack-func-slow-handoff.log > $(HANDOFF_FAULT_DIR)/constraints/compare.log 2>&1; then \
+		echo "FAIL: the constraints check passed constraints with less uncertainty"; exit 1; \
+	else \
+		grep "MISS\|FAIL" $(HANDOFF_FAULT_DIR)/constraints/compare.log; echo "PASS: the constraints check fails on a changed uncertainty"; \
+	fi
