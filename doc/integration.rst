@@ -20,10 +20,16 @@ File                                     Content
 ``bottom_tracker.lef``                   Abstract: outline, pins with their antenna figures, and
                                          every layer that the block uses blocked over the whole die
 ``bottom_tracker.v``                     Routed netlist, with the scan chains and the clock trees
-``bottom_tracker.spef``                  Parasitics extracted from the routed design with the kit's
-                                         nominal rules
-``bottom_tracker.sdc``                   Constraints; ``::sdc_mode`` or ``SIGNOFF_MODE`` chooses
-                                         ``func`` (default), ``shift`` or ``merged``
+``bottom_tracker.spef``                  Parasitics at the typical corner, as the sign-off extracts them
+``bottom_tracker_slow.spef``             Parasitics at the slow corner (max RC)
+``bottom_tracker_fast.spef``             Parasitics at the fast corner (min RC)
+``bottom_tracker_func.sdc``              Stand-alone constraints of the ``func`` mode, after the clock
+                                         tree
+``bottom_tracker_shift.sdc``             Stand-alone constraints of the ``shift`` mode, after the clock
+                                         tree
+``bottom_tracker.sdc``                   The project's own constraints; ``::sdc_mode`` or
+                                         ``SIGNOFF_MODE`` chooses ``func`` (default), ``shift`` or
+                                         ``merged``, and they source the sign-off command's budget helper
 ``bottom_tracker_slow.lib``              Timing model at the slow corner (1.08 V, 125 C)
 ``bottom_tracker_fast.lib``              Timing model at the fast corner (1.32 V, -40 C cells,
                                          -55 C SRAMs, the kit's only fast views)
@@ -40,14 +46,195 @@ The manifest is written last and the target fails if a view is missing or
 empty. Its commit carries ``+modified`` when the work tree differed from
 that commit, so such views must not be taken for the commit's.
 
+Apart from ``bottom_tracker.sdc``, the chip needs only these files to
+place, time and route the block. ``make handoff`` also runs ``make handoff-check``, which times the
+hand-off views against each other in sessions of their own (see Timing
+models and Constraints below).
+
+Parasitics
+----------
+
+The parasitics come from one extraction of the routed design with the
+kit's rules (``IHP_rcx_patterns.rules``) and the via and contact
+resistances of the kit's technology LEF, exactly as in the sign-off run.
+The typical file is written first. The slow and fast files hold the same
+values and differ only in the header's capacitance unit: 1.12 pF for max
+RC at slow and 0.88 pF for min RC at fast, against 1 pF at typical.
+
+The extraction reads the open flow's edition of the technology LEF
+(``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef``, the make variable
+``HANDOFF_TECH_LEF``), because the sign-off reads that one. It gives Metal2
+a wire extension of 0.1 um that the kit's own edition lacks. With the
+kit's edition, 733,212 coupling capacitances came out instead of 733,475,
+and half of the nets' lines in the files changed.
+
+``make handoff-spef-check`` compares the three files with those of the last
+sign-off run (``build/signoff/bottom_tracker/parasitics``, or
+``SIGNOFF_PARASITICS``), line by line apart from ``*DATE``, and fails when
+they are missing. ``make signoff`` runs it after the sign-off command. On
+the route-8 sign-off run all three were equal (3,290,478 lines each).
+
+Timing models
+-------------
+
 Each timing model is written in a session that loads only its own
-corner, so that the fast model cannot take the slow corner's
-clock-to-output delays. The models are of the ``func`` mode. They carry no
-driver on the inputs, since the chip's cells drive the ports there, and
-the constraints' 20 fF on the outputs. Path exceptions given with
-``-through`` or ``-to`` are not carried into the models, so a model can
-be stricter than the block on such paths; the block's own exceptions are
-in the constraints with their reasons.
+corner and that corner's parasitics, so that the fast model cannot take the
+slow corner's clock-to-output delays. The models are of the ``func`` mode.
+They carry no driver on the inputs, since the chip's cells drive the ports
+there, and the constraints' 20 fF on the outputs. Path exceptions given
+with ``-through`` or ``-to`` are not carried into the models, so a model can
+be stricter than the block on such paths. The block's own exceptions are in
+the constraints with their reasons.
+
+The setup and hold arcs of a model already contain the block's 5% derates.
+Its clock-to-output arcs are plain cell delays and do not. The chip must
+therefore derate the block's instance with ``-cell_delay`` (early 0.95, late
+1.05), as it derates its own cells, and must not apply a ``-cell_check``
+derate to it. Without the cell-delay derate the clock-to-output delays come
+out 5% short, which at slow is up to 173 ps on ``rec_tdata``.
+
+We compare each model with the block's own timing at its corner on every
+port of the beamformer, record and host interfaces. The block is timed flat
+on the hand-off netlist with the corner's parasitics and the kit's cell and
+SRAM views of that corner. The model is timed through a wrapper with the
+block's ports. Both sessions take the clocks, uncertainties, case analysis,
+loads and derates of ``bottom_tracker_func.sdc`` and time each port against
+the clock at its own port with no external delay, so that both count the
+clock insertion alike. The figures below are in ns from the clock edge at
+the port, without the uncertainty: setup is the least time from the data's
+arrival to the edge (negative where the clock insertion lets data arrive
+after the edge), hold is the least time from the edge to the data's change.
+A model arc that is more than 20 ps optimistic against the block (earlier
+setup or hold, a shorter late or a longer early clock-to-output), or an arc
+that the model lacks, fails the check. Over all 1,344 checks of run route-8
+the models were at most 0.1 ps optimistic. The ports without a path in
+either view (``ahb_addr[1:0]``, ``ahb_size``, ``ahb_trans[0]``,
+``ahb_resp`` and the record's constant top bits) are left out.
+
+====== ============= ====================== ========== ========== ===============
+Corner Port          Check                  Block (ns) Model (ns) Difference (ps)
+====== ============= ====================== ========== ========== ===============
+slow   bf_tdata[0]   hold                   0.939      0.939      +0
+slow   bf_tdata[0]   setup                  -0.561     -0.561     +0
+slow   bf_tdata[127] hold                   0.942      0.942      +0
+slow   bf_tdata[127] setup                  -0.565     -0.565     +0
+slow   bf_tvalid     hold                   0.759      0.759      +0
+slow   bf_tvalid     setup                  0.586      0.586      +0
+slow   rec_tready    hold                   0.781      0.781      +0
+slow   rec_tready    setup                  1.226      1.226      +0
+slow   ahb_wdata[0]  hold                   0.398      0.398      +0
+slow   ahb_wdata[0]  setup                  1.996      1.996      +0
+slow   ahb_wdata[31] hold                   0.463      0.463      +0
+slow   ahb_wdata[31] setup                  -0.145     -0.145     +0
+slow   ahb_addr[2]   hold                   0.454      0.454      +0
+slow   ahb_addr[2]   setup                  2.238      2.238      +0
+slow   hresetn       hold                   0.394      0.394      +0
+slow   hresetn       setup                  0.987      0.987      +0
+slow   bf_tready     clock to output, early 2.863      2.862      -1
+slow   bf_tready     clock to output, late  3.333      3.336      +2
+slow   rec_tdata[0]  clock to output, early 2.432      2.432      +0
+slow   rec_tdata[0]  clock to output, late  2.804      2.805      +1
+slow   rec_tvalid    clock to output, early 2.886      2.886      +0
+slow   rec_tvalid    clock to output, late  3.365      3.365      +1
+slow   ahb_rdata[0]  clock to output, early 1.754      1.754      +0
+slow   ahb_rdata[0]  clock to output, late  2.051      2.052      +0
+slow   ahb_rdata[31] clock to output, early 1.722      1.722      +0
+slow   ahb_rdata[31] clock to output, late  2.009      2.009      +0
+slow   ahb_readyout  clock to output, early 2.126      2.126      +0
+slow   ahb_readyout  clock to output, late  2.517      2.518      +0
+slow   irq           clock to output, early 1.707      1.707      +0
+slow   irq           clock to output, late  1.989      1.990      +0
+fast   bf_tdata[0]   hold                   0.410      0.410      +0
+fast   bf_tdata[0]   setup                  -0.257     -0.257     -0
+fast   bf_tdata[127] hold                   0.411      0.411      +0
+fast   bf_tdata[127] setup                  -0.258     -0.258     -0
+fast   bf_tvalid     hold                   0.367      0.367      +0
+fast   bf_tvalid     setup                  0.125      0.127      +2
+fast   rec_tready    hold                   0.395      0.395      +0
+fast   rec_tready    setup                  0.441      0.441      +0
+fast   ahb_wdata[0]  hold                   0.205      0.205      +0
+fast   ahb_wdata[0]  setup                  0.692      0.692      +0
+fast   ahb_wdata[31] hold                   0.226      0.226      +0
+fast   ahb_wdata[31] setup                  -0.100     -0.100     +0
+fast   ahb_addr[2]   hold                   0.214      0.214      +0
+fast   ahb_addr[2]   setup                  0.825      0.825      +0
+fast   hresetn       hold                   0.184      0.184      +0
+fast   hresetn       setup                  0.339      0.339      +0
+fast   bf_tready     clock to output, early 1.125      1.125      -0
+fast   bf_tready     clock to output, late  1.314      1.315      +0
+fast   rec_tdata[0]  clock to output, early 1.008      1.008      +0
+fast   rec_tdata[0]  clock to output, late  1.171      1.172      +1
+fast   rec_tvalid    clock to output, early 1.137      1.137      +0
+fast   rec_tvalid    clock to output, late  1.330      1.330      +1
+fast   ahb_rdata[0]  clock to output, early 0.690      0.690      +0
+fast   ahb_rdata[0]  clock to output, late  0.809      0.810      +0
+fast   ahb_rdata[31] clock to output, early 0.679      0.679      +0
+fast   ahb_rdata[31] clock to output, late  0.796      0.797      +0
+fast   ahb_readyout  clock to output, early 0.840      0.840      +0
+fast   ahb_readyout  clock to output, late  1.006      1.006      +0
+fast   irq           clock to output, early 0.674      0.674      +0
+fast   irq           clock to output, late  0.790      0.791      +0
+====== ============= ====================== ========== ========== ===============
+
+``make handoff-check-fault`` takes 100 ps off the clock-to-output arc of
+``rec_tvalid`` in a copy of the slow model and shows that the check fails
+on it ("optimistic by 104 ps").
+
+Constraints
+-----------
+
+``bottom_tracker_func.sdc`` and ``bottom_tracker_shift.sdc`` stand alone.
+They source no file and read no mode variable, and they hold the clocks,
+uncertainties, case analysis, drivers and loads, the fanout limit, the
+derates, the port budgets and the crossing and reset exceptions, each
+exception with its reason above it. The files are generated, say so in their
+first line, and are written after the clock tree from the routed design with
+the project's constraints read as the sign-off reads them. Each port budget
+counts from the mean clock arrival at the registers and names as
+``-reference_pin`` a register that is at the mean arrival of its clock at
+the slow corner (for example ``g_lane[5].u_lane.entry_range[0][4]$_DFFE_PP_/CLK``
+for ``clk``).
+
+``make handoff-check`` reads each file into a fresh session on the hand-off
+netlist and parasitics, next to a session with the project's constraints at
+the same corner, and fails on a worst-slack difference over 1 ps, on a
+warning while the file is read, on a ``check_setup`` finding that the
+project's constraints do not give too, or where the constraints as the
+timer holds them differ. At slow they are equal line for line. At fast the
+project's constraints choose the register at that corner's mean arrival,
+so only the reference pins differ. Run route-8:
+
+===== ====== ===== ===== ============ ============= ===============
+Mode  Corner Check Paths Project (ns) Hand-off (ns) Difference (ps)
+===== ====== ===== ===== ============ ============= ===============
+func  slow   setup all   0.1937       0.1937        +0.0
+func  slow   setup port  0.6254       0.6254        +0.0
+func  fast   hold  all   0.0605       0.0605        +0.0
+func  fast   hold  port  0.0605       0.0605        +0.0
+shift slow   setup all   3.7874       3.7874        +0.0
+shift slow   setup port  4.8455       4.8455        +0.0
+shift fast   hold  all   0.0605       0.0605        +0.0
+shift fast   hold  port  0.0605       0.0605        +0.0
+===== ====== ===== ===== ============ ============= ===============
+
+The port rows cover only paths from inputs and to outputs. With both sets of
+constraints ``check_setup`` names ``rst_n``, which has no input delay
+because it is asynchronous and bounded by its own exception, and six bus
+inputs that reach no register (``ahb_addr[1:0]``, ``ahb_size``,
+``ahb_trans[0]``). ``make handoff-check-constraints-fault`` takes 10 ps off the
+setup uncertainty of ``clk`` in a copy of the func file and shows that the
+check fails on it.
+
+One file per mode can name only one reference register per clock. The
+sign-off chooses one at each corner, and at fast its choice for ``clk``
+arrives up to 6 ps (early arrival) after the slow corner's. Port budgets on
+``clk`` at fast can therefore be up to 6 ps apart from the sign-off's, while
+those on ``hclk`` agree within 0.3 ps.
+
+Note that these slacks come from the router's timer and are not the
+sign-off's. On the same netlist, parasitics and constraints the sign-off
+reported +0.334 ns setup (func, slow) and +0.083 ns hold (fast), against
++0.194 ns and +0.061 ns here.
 
 Outline, pins and layers
 ------------------------
