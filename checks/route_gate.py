@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Gate on the routed design: negative slack, and global-route overflow
 against the adjusted capacity, are allowed only where signoff/pending lists
-them.
+them. The overflow row must begin with its figure ('1 track over ...'), and
+an overflow above that figure fails too.
 
 usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE
 
@@ -9,6 +10,7 @@ SLACK_FILE holds 'figure corner value' lines from the flow's timer;
 OVERFLOW_FILE holds 'overflow_tracks ROUTE tracks' lines from the global
 routing stage, for its first route and for the route after repair.
 """
+import re
 import sys
 
 SLACK_FIGURES = {
@@ -37,7 +39,11 @@ def main():
     slack_path, overflow_path, pending_path = sys.argv[1:]
     slacks = {figure: value for (figure, _), value in read_figures(slack_path, "*").items()}
     overflow = {route: value for (_, route), value in read_figures(overflow_path, "overflow_tracks").items()}
-    rows = [line.split()[0] for line in open(pending_path) if line.strip() and not line.startswith("#")]
+    rows = {}
+    for line in open(pending_path):
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
 
     misses = 0
     for figure, prefix in SLACK_FIGURES.items():
@@ -54,18 +60,32 @@ def main():
             note = " (listed as pending)" if value < 0 else ""
             print(f"ok: {figure} {value:.3f} ns{note}")
 
+    listed_tracks = None
+    if OVERFLOW_ROW in rows:
+        match = re.match(r"([\d,]+) tracks? ", rows[OVERFLOW_ROW])
+        if match:
+            listed_tracks = int(match.group(1).replace(",", ""))
+        else:
+            print(f"FAIL: pending row {OVERFLOW_ROW} does not begin with its figure in tracks")
+            misses += 1
     for route in OVERFLOW_ROUTES:
         if route not in overflow:
             print(f"FAIL: the {route} global route is missing from {overflow_path}")
             misses += 1
             continue
         tracks = int(overflow[route])
-        listed = OVERFLOW_ROW in rows
-        if tracks > 0 and not listed:
+        if tracks > 0 and OVERFLOW_ROW not in rows:
             print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity and no pending row {OVERFLOW_ROW}")
             misses += 1
+        elif tracks > 0 and listed_tracks is not None and tracks > listed_tracks:
+            print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity, "
+                  f"more than the {listed_tracks} of pending row {OVERFLOW_ROW}")
+            misses += 1
+        elif tracks > 0 and listed_tracks is None:
+            print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity against no listed figure")
+            misses += 1
         else:
-            note = " (listed as pending)" if tracks > 0 else ""
+            note = f" (pending row lists {listed_tracks})" if tracks > 0 else ""
             print(f"ok: {route} global route overflow {tracks} tracks{note}")
 
     if misses:
