@@ -190,6 +190,7 @@ foreach inst [$block getInsts] {
 }
 set stitched 0
 set chains_ok 1
+set traced_lengths [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -224,8 +225,39 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {!$ok} {
     set chains_ok 0
   }
+  dict set traced_lengths $chain $length
 }
 report [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the sixteen chains"
+
+# Stitching record against the trace
+if {[info exists ::env(CHAINS)]} {
+  set record_lengths [dict create]
+  set record_members [dict create]
+  set record_file [open $::env(CHAINS)]
+  while {[gets $record_file line] >= 0} {
+    if {[regexp {^#\s+(\d+)\s+\S+\s+(\d+)\s+\S+\s+\S+$} $line -> chain length]} {
+      dict set record_lengths $chain $length
+    } elseif {[regexp {^(\d+)\s+\d+\s+\S+$} $line -> chain]} {
+      dict incr record_members $chain
+    } elseif {![string match "#*" $line] && [string trim $line] ne ""} {
+      error "unparsed line in $::env(CHAINS): $line"
+    }
+  }
+  close $record_file
+  set record_misses {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set listed [expr {[dict exists $record_lengths $chain] ? [dict get $record_lengths $chain] : "none"}]
+    set members [expr {[dict exists $record_members $chain] ? [dict get $record_members $chain] : 0}]
+    set placed [expr {[dict exists $traced_lengths $chain] ? [dict get $traced_lengths $chain] : "none"}]
+    if {$listed ne $placed || $members ne $placed} {
+      lappend record_misses "chain $chain ($listed listed, $members lines, $placed placed)"
+    }
+  }
+  report [expr {[llength $record_misses] == 0}] \
+    "stitching record agrees with the traced chains: [join [lrange $record_misses 0 3]]"
+} else {
+  report 0 "no stitching record given (CHAINS)"
+}
 
 if {$misses == 0} {
   puts "PASS placed design"
