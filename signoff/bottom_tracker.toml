@@ -139,3 +139,82 @@ reason = "the record format keeps bits 127 to 125 at zero"
 what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
 reason = "every access is a word access, and a sequential transfer is served like a non-sequential one"
+
+# Faults of the own checks
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/swap_chain_flops.py build/layout/final.v build/layout/chains.txt 3 200"
+command = "make check-scan"
+says = "chain 3 has its flops in another order than the record"
+needs = ["build/layout/final.v", "build/layout/chains.txt"]
+
+[[fault]]
+name = "control_flop_without_reset"
+build = "python3 tests/faults/unreset_flop.py build/layout/final.v u_output.rec_tlast"
+command = "make check-reset-x"
+says = "rec_tlast is x after reset"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "gates_replaced_by_buffers"
+build = "python3 tests/faults/ungate_clocks.py build/layout/final.v 94.9"
+command = "make check-gated-flops"
+says = "of flops are behind a clock gate, below 95"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "test_enable_on_tie_cell"
+build = "python3 tests/faults/tie_test_enable.py build/layout/final.v"
+command = "make check-gate-enables"
+says = "SCE comes from cell fault_test_enable_tie (sg13g2_tielo)"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slot_register.py build/layout/final.def build/layout/slices.csv 6"
+command = "make check-slices"
+says = "from its slot, more than 5 um"
+needs = ["build/layout/final.def", "build/layout/slices.csv"]
+
+[[fault]]
+name = "macro_rotated"
+build = "python3 tests/faults/rotate_macro.py build/layout/placed.def"
+command = "make check-floorplan"
+says = "orientation R180 (R0 or MX)"
+needs = ["build/layout/placed.def", "build/layout/chains.txt"]
+
+[[fault]]
+name = "placed_chain_of_1001"
+build = "python3 tests/faults/join_chains.py build/layout/placed.def build/layout/chains.txt 0 1001"
+command = "make check-floorplan"
+says = "MISS: chain 0: 1001 flops from scan_in[0] to scan_out[0]"
+needs = ["build/layout/placed.def", "build/layout/chains.txt"]
+
+[[fault]]
+name = "recorded_chain_of_1001"
+build = "python3 tests/faults/join_record_chains.py build/layout/chains.txt 0 1001"
+command = "make check-floorplan"
+says = "chain 0 (1001 listed, 1001 lines"
+needs = ["build/layout/placed.def", "build/layout/chains.txt"]
+
+[[fault]]
+name = "negative_setup_slack"
+build = "python3 tests/faults/set_figure.py build/layout/final_slack.txt setup_wns_ns slow -0.050"
+command = "make check-route"
+says = "setup_wns_ns -0.050 ns and no pending row"
+needs = ["build/layout/final_slack.txt", "build/layout/global_route_overflow.txt"]
+
+[[fault]]
+name = "overflow_above_pending"
+build = "python3 tests/faults/set_figure.py build/layout/global_route_overflow.txt overflow_tracks repaired 40"
+command = "make check-route"
+says = "repaired global route 40 tracks over the adjusted capacity"
+needs = ["build/layout/final_slack.txt", "build/layout/global_route_overflow.txt"]
+
+[[fault]]
+name = "idle_toggle_flops"
+build = "python3 tests/faults/toggle_flops.py build/layout/final.v build/layout/final.def 1400"
+command = "make check-idle-power"
+says = "of the busy figure, above 15%"
+needs = ["build/layout/final.v", "build/layout/final.def", "build/layout/final.spef"]
+release = true
