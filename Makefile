@@ -145,7 +145,7 @@ check-floorplan-fault: $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(BUILD)/checks/fault
 	awk '/RM_IHPSG13_1P_256x64/ && !done { sub(/\) (N|FS) ;/, ") E ;"); done = 1 } { print }' \
 		$(LAYOUT_DIR)/placed.def > $(BUILD)/checks/fault/rotated.def
-	@if DEF=$(BUILD)/checks/fault/rotated.def FLOW_DIR=flow $(OPENROAD) -no_init -exit checks/placed_design.tcl \
+	@if DEF=$(BUILD)/checks/fault/rotated.def CHAINS=$(CHECK_CHAINS) FLOW_DIR=flow $(OPENROAD) -no_init -exit checks/placed_design.tcl \
 		> $(BUILD)/checks/fault/rotated.log 2>&1; then \
 		echo "FAIL: the floorplan check passed a macro turned by 90 degrees"; exit 1; \
 	else \
