@@ -231,10 +231,16 @@ arrives up to 6 ps (early arrival) after the slow corner's. Port budgets on
 ``clk`` at fast can therefore be up to 6 ps apart from the sign-off's, while
 those on ``hclk`` agree within 0.3 ps.
 
-Note that these slacks come from the router's timer and are not the
-sign-off's. On the same netlist, parasitics and constraints the sign-off
-reported +0.334 ns setup (func, slow) and +0.083 ns hold (fast), against
-+0.194 ns and +0.061 ns here.
+These slacks are not the sign-off's, which reported +0.334 ns setup
+(func, slow) and +0.083 ns hold (fast) on the same netlist, parasitics and
+constraints. The difference is the Liberty edition and not the timer. The
+sign-off command reads the open flow platform's edition of the kit's views
+(standard cells at revision 0.1.3), while the hand-off views and these
+checks read the kit's own edition in ``$PDK_ROOT`` (revision 0.1.4). An
+OpenROAD session on the sign-off run's slow parasitics gave +0.334 ns with
+the platform's edition and +0.194 ns with the kit's. The chip should time
+the block with the kit's edition, as the models are written, and so sees
+the smaller margin (runs/closure.rst, Liberty editions).
 
 Outline, pins and layers
 ------------------------

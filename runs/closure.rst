@@ -133,6 +133,32 @@ Fast     +5.547      +0.083
     fast  slack  max  setup  0  5.547062  u_settings.pending_settings[47]$_DFF_PP1_/D  u_host.settings_copy[47]$_DFF_P_/Q
     fast  slack  min  hold   0  0.083102  u_host.data_address[4]$_DFFE_PP_/D           ahb_addr[6]
 
+Liberty editions
+----------------
+
+The sign-off command times with the open flow platform's edition of the
+kit's Liberty (revision 0.1.3 of the standard cells, and its own copy of
+the 256x64 SRAM view), while synthesis, the layout flow and the hand-off
+models read the kit's own edition in ``$PDK_ROOT`` (revision 0.1.4). On the
+same layout and the sign-off run's slow parasitics, an OpenROAD session
+with each edition gave these worst setup slacks at slow, in ns:
+
+=================================== ============ ============
+Class                               Flow edition Kit edition
+=================================== ============ ============
+Whole design                        +0.334       +0.194
+Vote window and tolerance bounds    +0.360       +0.194
+Vote comparators and counts         +0.334       +0.243
+Macro read into the read registers  +0.435       +0.425
+Seabed update                       +0.496       +0.491
+=================================== ============ ============
+
+The first column equals the sign-off run, so the difference is the
+library's alone. With the kit's edition the block still meets setup, and
+the hand-off timing of the flow's timer gives +0.061 ns of hold at fast
+(Integration notes, Constraints). The chip will time the block with the
+kit's edition, so the second column is the margin that it sees.
+
 A 5% shorter period
 -------------------
 
@@ -141,7 +167,10 @@ every ``clk`` setup slack above, since the port budgets are fixed in ns
 and the derates act on delays. Every class would still pass, but only
 just: the vote comparators would keep +0.012 ns and the vote window +0.037
 ns, and the macro read path +0.113 ns. So the vote comparators would fail
-first under any further cut or a slightly worse extraction.
+first under any further cut or a slightly worse extraction. With the
+kit's Liberty edition the cut does fail: the vote window would end at
+-0.128 ns and the comparators at -0.080 ns, while the macro read path keeps
++0.103 ns.
 
 The worst comparator path spends 2.6 ns in a chain of single-strength
 inverters and buffers that the repair put on the bound's fanout of 288
@@ -151,6 +180,10 @@ setup time to 0.45 ns). The first step would be a sizing ECO on that tree
 ns on it show that those cells are too weak for their loads; the gain has
 not been measured. If that were not enough, the vote window would
 register each bound once for each of the two comparator halves, which
-halves the fanout at the cost of 156 flops and an RTL change. The macro
+halves the fanout at the cost of 156 flops and an RTL change. The vote
+window's own worst path (a window register into a tolerance bound) is the
+bound's product and clamp in one cycle; the vote latency of 8 cycles
+leaves two cycles under the limit of 10, so that product could be
+registered halfway at the cost of one more pipeline stage. The macro
 read path has no such reserve, since the SRAM access takes 5.47 ns of it;
 a faster period would need the read registers' data taken one cycle later.
