@@ -10,7 +10,9 @@ each mode and corner in a session of its own. Its endpoint table
 (``OUT/timing/MODE/CORNER/sta.tsv``) holds the worst slack of every
 endpoint with its startpoint, and ``runs/closure_classes.py`` sorts those
 lines into the classes below and prints the worst of each. The lines
-quoted here are that table's, unchanged.
+quoted here are that table's, unchanged. The ``make signoff`` run of the
+release commit ac37224 (runs/release-1.0.rst) rebuilt the same layout, and
+the script printed exactly the same lines from its run.
 
 Setup at slow, ``func``
 -----------------------
