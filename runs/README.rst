@@ -40,3 +40,4 @@ place-2, route-1), or on flow scripts that landed later or were taken back
 sign-off command compares against (its ``record`` check), and
 ``closure.rst`` the worst slack of each path class in that run, sorted by
 ``closure_classes.py`` from the run's endpoint table.
+``release-1.0.rst`` records the two runs of release 1.0.
