@@ -135,6 +135,9 @@ sim: $(CELL_MODELS) $(RTL) $(BENCH)
 
 FORCE:
 
+# ECO 1 on release 1.0
+include eco/alarm.mk
+
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
 check-route:
