@@ -34,3 +34,39 @@ alarm-sim: $(ALARM_SRC)/patched
 
 alarm-synth: $(ALARM_SRC)/patched
 	$(MAKE) --no-print-directory synth RTL="$(ALARM_RTL)" SYNTH_DIR=$(ALARM_SYNTH_DIR)
+
+# Logic difference against the release's synthesis
+ALARM_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+ALARM_LIBERTY := $(firstword $(SLOW_LIBS))
+
+$(ALARM_DIR)/patch.tcl: eco/alarm_difference.py $(SYNTH_NETLIST) $(ALARM_NETLIST)
+	python3 eco/alarm_difference.py --old $(SYNTH_NETLIST) --new $(ALARM_NETLIST) \
+		$(addprefix --lef ,$(ALARM_LEFS)) --liberty $(ALARM_LIBERTY) \
+		--output $@ --report $(ALARM_DIR)/difference.txt
+
+# The ECO stage on the release's routed database
+ALARM_FINAL := $(addprefix $(ALARM_DIR)/final,.odb .def .v .spef _slack.txt) \
+  $(ALARM_DIR)/chains.txt $(ALARM_DIR)/global_route_overflow.txt
+$(ALARM_FINAL) &: eco/alarm.tcl eco/alarm_procs.tcl $(layout_common) $(ALARM_DIR)/patch.tcl \
+		$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/chains.txt $(ALARM_DIR)/slices.csv $(LAYOUT_SDC)
+	$(layout_env) LAYOUT_DIR=$(ALARM_DIR) RELEASE_DIR=$(LAYOUT_DIR) PATCH_FILE=$(ALARM_DIR)/patch.tcl \
+		taskset -c $(LAYOUT_CPUS) $(PNR) -no_init -exit -log $(ALARM_DIR)/alarm.log eco/alarm.tcl
+
+$(ALARM_DIR)/slices.csv: $(LAYOUT_DIR)/slices.csv
+	cp $< $@
+
+$(ALARM_DIR)/final.gds: flow/gds.py $(ALARM_DIR)/final.def
+	LAYOUT_DIR=$(ALARM_DIR) $(KLAYOUT) -zz -r flow/gds.py > $(ALARM_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(ALARM_DIR)/gds.log; exit 1; }
+
+$(ALARM_DIR)/final.png: flow/picture.tcl $(ALARM_DIR)/final.def
+	LAYOUT_DIR=$(ALARM_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit -log $(ALARM_DIR)/picture_final.log flow/picture.tcl
+
+.PHONY: alarm alarm-layout
+alarm: alarm-synth
+	$(MAKE) --no-print-directory alarm-layout
+
+alarm-layout: $(ALARM_FINAL) $(ALARM_DIR)/slices.csv $(ALARM_DIR)/final.gds $(ALARM_DIR)/final.png
