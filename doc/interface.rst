@@ -6,6 +6,10 @@ behind it is in the Specification. A testbench that drives the ports as
 given here and compares the records with the reference model needs nothing
 else.
 
+The page describes release 1.1, which adds the obstacle alarm to release
+1.0. The ports and the record format are the same in both releases, and
+what release 1.1 adds is marked as such.
+
 Ports
 -----
 
@@ -103,8 +107,9 @@ Offset    Name          Access Reset      Fields
 0x00      CONTROL       W      0          bit 0 APPLY, bit 1 CLEAR; reads as 0
 0x04      STATUS        R      0          bit 0 BUSY: a settings handshake is in flight
 0x08      IRQ_STATUS    R/W1C  0          bit 0 PING_DONE, bit 1 FRAMING_ERROR,
-                                          bit 2 APPLY_IGNORED, bit 3 LENGTH_REFUSED
-0x0C      IRQ_ENABLE    RW     0          bits 3:0, one for each IRQ_STATUS bit
+                                          bit 2 APPLY_IGNORED, bit 3 LENGTH_REFUSED,
+                                          bit 4 OBSTACLE_ALARM (release 1.1)
+0x0C      IRQ_ENABLE    RW     0          bits 4:0, one for each IRQ_STATUS bit
 0x10      BEAM_LENGTH   RW     256        bits 12:0 N, 64 to 4,096
 0x14      DETECTION     RW     0x00100030 bits 7:0 factor (unsigned 4.4),
                                           bits 31:16 hysteresis
@@ -112,12 +117,14 @@ Offset    Name          Access Reset      Fields
                                           bits 21:16 vote minimum
 0x1C      SEABED        RW     0x10202040 bits 11:0 gate half-width, bits 14:12 k,
                                           bits 23:16 rise, bits 31:24 decay
+0x20      ALARM         RW     0x00070000 bits 11:0 alarm range R, bits 18:16 class
+                                          select (release 1.1)
 ========= ============= ====== ========== ===============================================
 
 Bits that the table does not name read as 0.
 
 * CONTROL. A write with APPLY set loads the settings copy from BEAM_LENGTH,
-  DETECTION, VOTE and SEABED, together with the CLEAR bit of the same
+  DETECTION, VOTE, SEABED and ALARM, together with the CLEAR bit of the same
   write, and starts the handshake. A write with CLEAR set and APPLY clear
   does nothing.
 * APPLY while BUSY is ignored: the copy is unchanged, and APPLY_IGNORED is
@@ -148,15 +155,69 @@ Events
 
 PING_DONE is raised when a ping's last record is accepted. FRAMING_ERROR
 is raised at an early ``bf_tlast``, and at the last beat of a ping by
-count when it lacks ``bf_tlast``. An event that occurs while its
-handshake is busy is held and sent once the handshake is idle, so two
-events of a kind that meet are reported as one.
+count when it lacks ``bf_tlast``. OBSTACLE_ALARM is raised when a record
+with an alarming entry is accepted (see Obstacle alarm). An event that
+occurs while its handshake is busy is held and sent once the handshake is
+idle, so two events of a kind that meet are reported as one.
+
+Obstacle alarm
+~~~~~~~~~~~~~~
+
+In release 1.1 the host can ask for an interrupt as soon as a record shows
+a return nearer than a range ``R`` of its choice, instead of finding the
+obstacle after the ping's last record. Release 1.0 has no alarm: offset
+0x20 reads as 0 and ignores writes, and IRQ_STATUS and IRQ_ENABLE have bits
+3:0 only. ``R`` is 0 at reset and ``R = 0`` turns the alarm off, so
+software written for release 1.0 sees no change.
+
+The ALARM register holds the range and the class select:
+
+========= =====================================================
+Bits      Field
+========= =====================================================
+11:0      ``R``, the alarm range in range samples
+16        class 2 (consistent) selected
+17        class 3 (obstacle) selected
+18        class 4 (bottom) selected
+========= =====================================================
+
+An entry of a record is alarming when its class is selected and its range
+is below ``R``. Classes 0 and 1 have no select bit and never alarm. The
+bottom can be selected because a forward beam that meets a wall head-on
+may take it for the bottom. After a clear the gate is open, so a wall at
+range 200 is class 4, and the estimate then follows it as it closes. For
+example ALARM = 0x0006012C alarms on obstacles and bottoms nearer than 300
+samples.
+
+``R`` and the class select are part of the settings set. They are loaded
+into the copy by APPLY and used by the core from the next ping's first
+beat, like the other settings.
+
+The OBSTACLE_ALARM event occurs when a record that holds at least one
+alarming entry is accepted at the record port (``rec_tvalid`` and
+``rec_tready`` high). It sets IRQ_STATUS bit 4 like the other events. A
+set bit says that at least one record accepted since the bit was last
+cleared holds an alarming entry. At that time the ping's later records
+have not been sent yet, and the host's buffer still holds the previous
+ping's records at those beam indices. A record carries no ping number, so
+the host must look only at the records that its DMA has written for the
+current ping, or wait for PING_DONE.
+
+A host that wants the alarm sets ``R`` and the classes, enables bit 4 in
+IRQ_ENABLE and writes APPLY. On the interrupt it reads IRQ_STATUS, clears
+bit 4, and scans the current ping's records that its DMA has written so
+far for selected entries below ``R``.
+
+To keep the order against PING_DONE (see Meeting requests), PING_DONE is
+not sent while an alarm is still on its way to the fabric side. When the
+last records of a ping alarm, PING_DONE can therefore be set later than in
+release 1.0. With ``R = 0`` its timing is unchanged.
 
 Meeting requests
 ----------------
 
 Where two requests can meet on one resource, the outcome is fixed as
-follows.
+follows. The last four rows are of release 1.1.
 
 =========================================== ===============================================
 Case                                        Outcome
@@ -175,6 +236,14 @@ Settings arriving during a ping             Used from the next ping's first beat
 IRQ_STATUS clear against an event           Event wins
 Read after a write on the bus               One wait state; the read sees the write
 Event against a reset of either side        Can be lost, never created or repeated
+Alarm against PING_DONE                     Every alarm of a ping that a reset did not
+                                            lose is set in IRQ_STATUS no later than that
+                                            ping's PING_DONE, whatever the synchronizers
+                                            resolve
+Alarm against the W1C clear of bit 4        The alarm wins and the bit stays set
+Alarm against a reset of either side        The alarm in flight can be lost, never
+                                            created or repeated
+Two alarms meeting in the handshake         Reported once
 =========================================== ===============================================
 
 Resets
@@ -193,6 +262,8 @@ acknowledge across the boundary is low, or settled, when the reset ends.
   synchronizer releases the core at the second rising edge of ``clk``
   after ``rst_n`` rises. ``bf_tready`` rises at the third.
 * Starts the 256-cycle clear sweep of the seabed memory.
+* In release 1.1 the core's ``R`` is then 0, so the alarm is off until the
+  next APPLY reaches the core, although ALARM still reads the host's value.
 * An event in flight to the fabric can be lost. A settings handshake in
   flight completes after the reset. Its set becomes the pending set if the
   core had not yet captured it. Otherwise the reset values replace it, and
