@@ -14,7 +14,9 @@ SRAMs.
 This document is the plan: the function, the units, clocks and resets, the
 floorplan and the budgets. What is seen at the ports and registers,
 including the record format, is given in the Interface specification, and
-the review of the plan in the Design review.
+the review of the plan in the Design review. Release 1.1 adds the obstacle
+alarm and input buffers at six pins as an ECO on the routed database of
+release 1.0 (ECO 1 below). Everything before that section is release 1.0.
 
 K, the number of peaks kept per beam, is a parameter of the top. It is 6
 (see Sizes), and every figure below is for K = 6.
@@ -535,3 +537,168 @@ utilization, pin sides, macro orientation and routing layers. The vote
 latency is held by an assertion in the RTL on every beam of every
 testbench run. Since the block is one level, there is no flat timing
 across a hierarchy to check.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.0 reports obstacles only in the records, so the host learns of a
+near obstacle only once it has read the ping's records. Release 1.1 adds an
+interrupt for returns nearer than a host-set range (Interface
+specification, Obstacle alarm), and moves the first cell of six input nets
+next to its pin. Both go in as an ECO on release 1.0's routed database, so
+the ports, the pins, the outline and the record format stay as released,
+and the chip's floorplan, pin plan and record parser need no change.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The released RTL, model, testbench and scripts stay as they are, so that
+``make`` still rebuilds release 1.0's routed database byte for byte. The
+changes to the RTL, the model and the testbench are patches in ``eco/``,
+which make applies to a copy under ``build/alarm/``. The patched RTL is
+synthesized with the release's synthesis script, and the sign-off's
+equivalence check compares the ECO database with that netlist.
+
+The ECO stage, ``make alarm``, starts from release 1.0's routed database
+and writes into ``build/alarm/`` only. It adds and rewires the cells of the
+difference between the two netlists, places the new cells legally near
+their logic, hangs each new flop on the nearest leaf buffer of its clock
+tree and stitches it into the nearest chain of its domain. It then moves
+the six input cells, reroutes what changed, repairs timing and fill, and
+writes the database, DEF, netlist and GDS. The released ``make eco`` is the
+release's own timing repair on its routed database and keeps its name and
+its files.
+
+The ECO has its own sign-off configuration, ``bottom_tracker_alarm``. It
+includes the same locked limits, and its ``[frozen]`` table takes release
+1.0's routed database as the start and keeps the pins, the pin order and
+the outline. Its own goals are on the change figures below. ``make
+signoff`` runs release 1.0 and the ECO. Every target of this specification
+must still hold on the ECO database, in both modes and at every corner.
+
+Units
+~~~~~
+
+===================== ==================================================================
+Module                Change
+===================== ==================================================================
+``host_registers``    ALARM register behind its write gate, IRQ_STATUS and IRQ_ENABLE
+                      bit 4, read-data entry at 0x20
+``settings_crossing`` ``settings_t`` (``tracker_pkg``) gains ``alarm_range`` (12 bits)
+                      and ``alarm_classes`` (3 bits) in the copy and in the pending and
+                      active sets, over the same handshake
+``record_output``     Alarm flag of each record, computed at push and kept beside the
+                      record in each skid entry and the output register. The popped
+                      record's flag is registered as the alarm occurrence
+``event_crossing``    A third four-phase channel for OBSTACLE_ALARM. PING_DONE is not
+                      sent while the alarm channel holds an occurrence or a held event,
+                      or has a request that the fabric has not yet acknowledged
+``bottom_tracker``    Wiring only
+===================== ==================================================================
+
+The flag rides beside its record and adds no stage, so the vote latency
+stays at 8 cycles. Holding PING_DONE back keeps the alarm ahead of it even
+when both come from the last record and their synchronizers resolve one
+``hclk`` cycle apart, a case that zero-delay simulation never produces
+(Design review, E1).
+
+Planned sizes
+~~~~~~~~~~~~~
+
+These are the plan's estimates. They will be replaced by the figures that
+the first ECO run measures.
+
+================================ ==================================================
+Item                             Planned
+================================ ==================================================
+New flops                        about 74: 60 for the setting (register, copy,
+                                 pending and active set), 7 for the alarm channel,
+                                 4 for the flag, 2 for status and enable, 1 for
+                                 the occurrence
+New logic cells                  150 to 200
+Cell area                        about 6,000 um2
+Placed utilization               +0.2 points (64.2% to about 64.4%)
+``hclk`` chain                   240 to about 272 flops
+Longest ``clk`` chain            at most about 720 flops
+Flops behind clock gates         above 99.4%
+================================ ==================================================
+
+Every new flop is a scan flop. About nine of them run free, as the
+handshake flops of the other channels do. Release 1.0 has about 50 free
+flops of 10,543 (99.53% gated), so with 59 of 10,617 the share stays above
+99.4%. The cell area over the core of 3.28 mm2 gives the 0.2 points.
+
+Alarm compare path
+~~~~~~~~~~~~~~~~~~
+
+The flag is six 12-bit magnitude compares against ``R`` and a class decode
+of the six entries, in the push cycle of the output stage, from the
+picker's registers into the skid entries and the output register. At the
+slow corner 6.45 ns less 0.19 ns of uncertainty, about 0.6 ns of clock to
+output, 0.33 ns of scan flop setup and 0.05 ns of clock derate leaves about
+5.3 ns. We estimate the compare at 3 to 4 ns. It has not been timed yet.
+The +1.625 ns of the output stage's class in the closure record (Timing
+closure by path class) is the skid count path into the skid entries, not
+this one.
+
+Input buffers at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the first cell of six inputs sits far inside the block, so
+the block's own wire on the pin net already uses most of the kit's
+cumulative antenna ratio of 200, and the chip's router would need a diode
+at ``scan_mode`` and ``scan_in[13]`` (Integration notes, Antennas). The ECO
+moves each of these cells next to its pin. The long wire then hangs on the
+cell's output, whose driver diffusion protects it. The first cells of
+the three ``scan_in`` pins are hold delay cells, so hold on those inputs
+is judged again on the ECO database. The pins themselves do not move.
+
+The target is a block-side cumulative ratio of at most 50 on every signal
+input, a quarter of the kit's limit, as the hand-off antenna report gives
+it. In release 1.0's report (layout of run ``route-8``) the six inputs
+read as follows, and the next input is at 38.6:
+
+================= ========================== =========
+Pin               First cell                 Ratio
+================= ========================== =========
+``scan_mode``     ``sg13g2_buf_2``           195.7
+``scan_in[13]``   ``sg13g2_dlygate4sd3_1``   194.4
+``scan_in[12]``   ``sg13g2_dlygate4sd3_1``   166.2
+``scan_in[14]``   ``sg13g2_dlygate4sd3_1``   141.8
+``hresetn``       ``sg13g2_buf_1``           131.0
+``rst_n``         ``sg13g2_buf_2``           114.7
+================= ========================== =========
+
+Change figures
+~~~~~~~~~~~~~~
+
+The frozen check of the sign-off counts what the ECO changed against
+release 1.0's routed database. The ECO configuration holds each figure to
+a bound derived from the plan.
+
+================= ================================== ================= ==========
+Figure            Planned estimate                   Bound             Measured
+================= ================================== ================= ==========
+``cells_added``   224 to 274 new cells, before the   (bound pending)
+                  rewritten cones and repair
+``cells_removed`` no figure in the plan              (bound pending)
+``cells_moved``   6                                  (bound pending)
+``nets_rerouted`` no figure in the plan              (bound pending)
+================= ================================== ================= ==========
+
+The measured column is empty until the first ECO run.
+
+* ``cells_added``. The plan adds about 74 flops and 150 to 200 logic
+  cells. The ECO copies the whole fan-in cone of each changed register
+  from the new netlist, so the rewritten cones of the read-data mux, the
+  IRQ status and the settings copy come in on top of that, and the timing
+  repair adds buffers.
+* ``cells_removed``. The old cones of the same registers are removed, so
+  this figure is about the size of those cones in release 1.0's netlist,
+  with whatever buffers the repair takes out.
+* ``cells_moved``. Six input cells are moved to their pins. Any other move
+  comes from legalizing the new cells among the placed ones.
+* ``nets_rerouted``. Every net of an added, removed or moved cell is
+  rerouted: those of the new and rewritten cones and of the repair's
+  buffers, the six pin nets with the nets that the moved cells drive, and
+  the clock and scan connections of the new flops.
