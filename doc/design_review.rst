@@ -154,3 +154,76 @@ and for an item covered by a run the figure that it measured.
        cycle is acknowledged without setting its status bit. The
        synchronizers have no reset, so they show the request as it is.
      - ``resets``: ``hresetn`` in each cycle of an event transfer
+
+ECO 1
+-----
+
+The plan of ECO 1 (Specification, ECO 1) was reviewed the same way
+against the requirements and the released Interface specification and
+RTL. The review followed a normal ping with obstacles on both sides of the
+alarm range, put each reset and handshake in each cycle, and recomputed the
+budgets of the changed paths. Until the ECO's runs exist, the last column
+names the run that is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The last record of a ping alarms, so the alarm occurrence and
+       PING_DONE start in one ``clk`` cycle. Their requests cross in
+       separate synchronizers that can resolve one ``hclk`` cycle apart,
+       and IRQ_STATUS shows PING_DONE without OBSTACLE_ALARM. An earlier
+       alarm that leaves the channel in its return phase does the same.
+       Zero-delay simulation always resolves both at one edge.
+     - Serious
+     - PING_DONE is not sent while the alarm channel holds an occurrence
+       or a held event, or has a request that the fabric has not yet
+       acknowledged.
+     - ``alarm_order``: the last record alarming, and an alarm two
+       records before the end, with a random extra synchronizer cycle on
+       each channel (planned)
+   * - E2
+     - After a clear every gate is open, so a wall at range 200 in a
+       forward beam is class 4, and the estimate follows it as it closes.
+       An alarm on class 3 alone never fires, and a rock inside the gate
+       in front of a tracked seabed is lost the same way.
+     - Serious
+     - ALARM gains a class select for classes 2, 3 and 4, all three
+       selected at reset.
+     - ``alarm_wall``: a closing wall after a clear, with classes 3 and 4
+       and with class 3 alone (planned)
+   * - E3
+     - ``make eco`` is already the release's timing repair. A second rule
+       of that name would merge with it or override it, and a shared
+       output name would overwrite its files.
+     - Minor
+     - The ECO stage is ``make alarm`` and writes into ``build/alarm/``.
+     - ``make signoff``: release 1.0's routed database rebuilt byte for
+       byte, and the ECO writing only ``build/alarm/`` (planned)
+   * - E4
+     - The alarm arrives while the ping's later records are not yet
+       written. The host's buffer still holds the previous ping's records
+       there, and a record carries no ping number, so a routine that
+       scans the whole buffer reports stale obstacles.
+     - Minor
+     - No hardware change. The Interface specification says that the
+       alarm refers to the records accepted so far, and that the host
+       looks only at the records its DMA has written for the current
+       ping, or waits for PING_DONE.
+     - The Interface specification, Obstacle alarm
+
+The review also corrected three figures of the ECO plan, which now reads
+as follows:
+
+* The alarm compare path has not been timed. The +1.625 ns that the plan
+  gave it belongs to the skid count path, and the compare is estimated at
+  3 to 4 ns of the 5.3 ns available at slow.
+* The plan's flop count was low. The ECO adds about 74 flops and 150 to
+  200 logic cells.
+* About nine of the new flops are not behind a clock gate.
