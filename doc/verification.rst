@@ -159,11 +159,58 @@ sign-off budget of 40 s. The N = 4,096 ping of ``lengths`` takes more than
 half of that. The four-state simulator passes them too, also
 from a random two-state start of the design.
 
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.1 is the released one with the ECO's patch,
+applied to a copy like the RTL's and the model's. The nine runs above stay
+in it as they are. They leave ALARM at its reset value, so ``R = 0``, and
+their records, IRQ_STATUS and ``irq`` must equal those of release 1.0. The
+bench also checks in every run that bit 4 of IRQ_STATUS is set only after
+the model has named an accepted record as alarming. Four runs are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``alarm``
+     - ALARM's reset value, field masks and read-back. Every value of the
+       class select, with entries at ``R - 1``, ``R`` and ``R + 1``, and
+       entries of classes 0 and 1 below ``R``, which never alarm. ``R = 0``
+       with every class selected, which never alarms. A set applied in
+       mid-ping, used from the next ping's first beat only. An alarming
+       record held on ``rec_tready``, which must not alarm before it is
+       accepted. A run of alarming records in consecutive cycles, whose
+       alarms merge in the handshake, bit 4 cleared and set again by a
+       later alarm, IRQ_ENABLE bit 4 and ``irq``.
+   * - ``alarm_order``
+     - The last record of a ping alarming, and an alarm two records before
+       the end, with a random extra synchronizer cycle on each event
+       channel. PING_DONE must never be set while an alarm of the same
+       ping is missing from IRQ_STATUS.
+   * - ``alarm_wall``
+     - A wall closing on forward beams after a clear, classed as the
+       bottom while the gate is open. With classes 3 and 4 selected it
+       must alarm, and with class 3 alone only where the model classes it
+       an obstacle.
+   * - ``alarm_resets``
+     - ``rst_n`` alone and ``hresetn`` alone in each cycle of an alarm's
+       handshake, and against PING_DONE. No alarm may be created or
+       reported twice. After ``rst_n`` the next ping must not alarm until
+       a new APPLY has reached the core, although ALARM still reads its
+       value. After ``hresetn`` ALARM reads its reset value and the core
+       keeps alarming with the set it holds.
+
+These runs have not been run yet, so their times are not given. All
+thirteen must fit the sign-off budget of 40 s.
+
 Not checked
 ~~~~~~~~~~~
 
 * An IRQ_STATUS clear in the same ``hclk`` cycle as a new event (event
-  wins). Events cross asynchronously, so the bench cannot place one in a
+  wins), OBSTACLE_ALARM included. Events cross asynchronously, so the bench cannot place one in a
   chosen cycle.
 * Which set the core holds after ``hresetn`` or ``rst_n`` inside a
   settings handshake. The bench checks that BUSY returns to 0, then
