@@ -605,8 +605,8 @@ when both come from the last record and their synchronizers resolve one
 Planned sizes
 ~~~~~~~~~~~~~
 
-These are the plan's estimates. They will be replaced by the figures that
-the first ECO run measures.
+These are estimates, to be replaced by the figures that the first ECO run
+measures.
 
 ================================ ==================================================
 Item                             Planned
@@ -674,31 +674,32 @@ Change figures
 
 The frozen check of the sign-off counts what the ECO changed against
 release 1.0's routed database. The ECO configuration holds each figure to
-a bound derived from the plan.
+a bound derived from the planned estimate.
 
 ================= ================================== ================= ==========
 Figure            Planned estimate                   Bound             Measured
 ================= ================================== ================= ==========
 ``cells_added``   224 to 274 new cells, before the   (bound pending)
                   rewritten cones and repair
-``cells_removed`` no figure in the plan              (bound pending)
+``cells_removed`` not estimated                      (bound pending)
 ``cells_moved``   6                                  (bound pending)
-``nets_rerouted`` no figure in the plan              (bound pending)
+``nets_rerouted`` not estimated                      (bound pending)
 ================= ================================== ================= ==========
 
 The measured column is empty until the first ECO run.
 
-* ``cells_added``. The plan adds about 74 flops and 150 to 200 logic
+* ``cells_added``. The new logic is about 74 flops and 150 to 200 logic
   cells. The ECO copies the whole fan-in cone of each changed register
-  from the new netlist, so the rewritten cones of the read-data mux, the
-  IRQ status and the settings copy come in on top of that, and the timing
-  repair adds buffers.
+  from the new netlist, so the bound adds the rewritten cones of the
+  read-data mux, the IRQ status and the settings copy to that figure, and
+  the buffers that the timing repair inserts.
 * ``cells_removed``. The old cones of the same registers are removed, so
-  this figure is about the size of those cones in release 1.0's netlist,
-  with whatever buffers the repair takes out.
-* ``cells_moved``. Six input cells are moved to their pins. Any other move
-  comes from legalizing the new cells among the placed ones.
+  the bound is the size of those cones in release 1.0's netlist, with the
+  buffers that the repair takes out.
+* ``cells_moved``. Six input cells are moved to their pins, so the bound
+  is six and whatever legalizing the new cells among the placed ones
+  shifts.
 * ``nets_rerouted``. Every net of an added, removed or moved cell is
-  rerouted: those of the new and rewritten cones and of the repair's
-  buffers, the six pin nets with the nets that the moved cells drive, and
-  the clock and scan connections of the new flops.
+  rerouted, so the bound counts the nets of the new and rewritten cones
+  and of the repair's buffers, the six pin nets with the nets that the
+  moved cells drive, and the clock and scan connections of the new flops.

@@ -178,8 +178,8 @@ the model has named an accepted record as alarming. Four runs are added:
    * - ``alarm``
      - ALARM's reset value, field masks and read-back. Every value of the
        class select, with entries at ``R - 1``, ``R`` and ``R + 1``, and
-       entries of classes 0 and 1 below ``R``, which never alarm. ``R = 0``
-       with every class selected, which never alarms. A set applied in
+       entries of classes 0 and 1 below ``R``, which must not alarm.
+       ``R = 0`` with every class selected, which must not alarm either. A set applied in
        mid-ping, used from the next ping's first beat only. An alarming
        record held on ``rec_tready``, which must not alarm before it is
        accepted. A run of alarming records in consecutive cycles, whose
