@@ -41,8 +41,8 @@ ALARM_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 ALARM_LIBERTY := $(firstword $(SLOW_LIBS))
 
-$(ALARM_DIR)/patch.tcl: eco/alarm_difference.py $(SYNTH_NETLIST) $(ALARM_NETLIST)
-	python3 eco/alarm_difference.py --old $(SYNTH_NETLIST) --new $(ALARM_NETLIST) \
+$(ALARM_DIR)/patch.tcl: eco/alarm_difference.py $(SYNTH_NETLIST) $(ALARM_NETLIST) $(LAYOUT_DIR)/final.v
+	python3 eco/alarm_difference.py --old $(SYNTH_NETLIST) --new $(ALARM_NETLIST) --routed $(LAYOUT_DIR)/final.v \
 		$(addprefix --lef ,$(ALARM_LEFS)) --liberty $(ALARM_LIBERTY) \
 		--output $@ --report $(ALARM_DIR)/difference.txt
 

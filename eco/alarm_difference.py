@@ -305,6 +305,7 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the ECO")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' pin directions")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty with the cells' functions")
+    parser.add_argument("--routed", help="routed netlist of the release, whose nets may be reused")
     parser.add_argument("--prefix", default="eco1_", help="name prefix of new cells and nets")
     parser.add_argument("--output", required=True, help="Tcl data of the patch")
     parser.add_argument("--report", required=True, help="summary of the difference")
@@ -360,16 +361,19 @@ def main():
             work.append(instance.pins[pin])
     for name, pin in changed:
         work.append(new.instances[name].pins[pin])
-    # A net of the new cones that computes what the net at an input pin of
-    # an unchanged register or gate of the release computes (a reset behind
-    # its test mux, say) is taken from that pin's net in the database.
-    known = {}
-    for (name, pin), word in old_ends.items():
-        if name == "port" or pin == "CLK" or (name, pin) in changed or not isinstance(word, int):
-            continue
-        if word in (0, old_cones.mask):
-            continue
-        known.setdefault(word, (name, pin))
+    # A net of the new cones that computes what a net of the routed
+    # database already computes, from the same registers and ports, is
+    # taken from there (a reset behind its test mux, or a shared decode).
+    reuse = {}
+    if args.routed:
+        routed = read_netlist(args.routed, directions)
+        routed_cones = Cones(routed, directions, functions, words)
+        for net, (name, pin) in sorted(routed.driver.items()):
+            if not is_combinational(routed.instances[name].master):
+                continue
+            word = routed_cones.signature(net)
+            if word not in (0, routed_cones.mask):
+                reuse.setdefault(word, net)
     seen = set()
     while work:
         net = work.pop()
@@ -379,8 +383,8 @@ def main():
         driver = new.driver.get(net)
         if driver is not None and is_combinational(new.instances[driver[0]].master):
             word = new_cones.signature(net)
-            if word in known:
-                boundary[net] = ("pin",) + known[word]
+            if word in reuse:
+                boundary[net] = ("net", reuse[word])
                 continue
         if driver is None:
             if net not in new.inputs:

@@ -375,6 +375,14 @@ proc boundary_net {spec iterm} {
       }
       return [nearest_tree_net $root $xy $clock]
     }
+    net {
+      set net [$::block findNet [lindex $spec 1]]
+      if {$net eq "NULL"} {
+        error "no net [lindex $spec 1] in the release"
+      }
+      lassign [tree_root $net] root parity
+      return [nearest_tree_net $root $xy $clock $parity]
+    }
     gate {
       set inst [$::block findInst [lindex $spec 1]]
       if {$inst eq "NULL"} {
