@@ -87,9 +87,10 @@ puts $changes "new cells placed near their logic"
 
 # Boundary nets
 # A new pin on a net of the release takes the nearest copy of that net in
-# its buffer tree, and a clock pin the nearest leaf net of its tree with a
-# free load.
+# its buffer tree, and a new clock gate the nearest leaf net of its tree
+# with a free load. New flops are left to their clock trees below.
 set boundary_pins 0
+set clock_groups [dict create]
 foreach entry $patch_cells {
   lassign $entry name master pins
   set inst [find_new_inst $name]
@@ -98,6 +99,10 @@ foreach entry $patch_cells {
       continue
     }
     set iterm [$inst findITerm $pin]
+    if {$pin eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+      dict lappend clock_groups [dict get $boundary $net] $iterm
+      continue
+    }
     set target [boundary_net [dict get $boundary $net] $iterm]
     $iterm connect $target
     dict set touched [$target getName] $target
@@ -105,6 +110,28 @@ foreach entry $patch_cells {
   }
 }
 puts $changes "new pins on nets of the release: $boundary_pins"
+
+# Clock trees of the new flops
+# The new flops of each clock are cut into groups of at most eight by
+# place, and each group gets a leaf buffer of its own, hung on the nearest
+# net of the tree that drives leaf buffers, so that the new flops sit as
+# deep in the tree as their neighbours. The flops of a new gate hang on
+# its output the same way.
+foreach inst $new_cells {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set gated [$inst findITerm GCLK]
+    set sinks {}
+    foreach iterm [[$gated getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    dict set clock_groups [list new [$inst getName]] $sinks
+  }
+}
+dict for {source sinks} $clock_groups {
+  hang_on_tree $source $sinks
+}
 
 # Scan
 # New scan flops and gates take scan_en from its tree. Each new flop is

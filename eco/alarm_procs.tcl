@@ -196,11 +196,11 @@ proc tree_nets {root} {
     return [dict get $::tree_cache $key]
   }
   set result {}
-  set queue [list [list $root 0]]
+  set queue [list [list $root 0 0]]
   set seen [dict create $key 1]
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
-    lassign $item net parity
+    lassign $item net parity depth
     set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -223,12 +223,12 @@ proc tree_nets {root} {
           set next [$output getNet]
           if {![dict exists $seen [$next getName]]} {
             dict set seen [$next getName] 1
-            lappend queue [list $next [expr {$parity ^ $step}]]
+            lappend queue [list $next [expr {$parity ^ $step}] [expr {$depth + 1}]]
           }
         }
       }
     }
-    lappend result [list $net $parity $leaf]
+    lappend result [list $net $parity $leaf $depth]
   }
   dict set ::tree_cache $key $result
   return $result
@@ -332,7 +332,7 @@ proc new_clock_leaf {root leaf xy} {
   lappend ::new_cells $buffer
   dict set ::touched [$parent getName] $parent
   set key [$root getName]
-  dict set ::tree_cache $key [concat [dict get $::tree_cache $key] [list [list $net 0 1]]]
+  dict set ::tree_cache $key [concat [dict get $::tree_cache $key] [list [list $net 0 1 -1]]]
   puts $::changes "clock leaf $name ([$master getName]) on [$parent getName]"
   return $net
 }
@@ -731,4 +731,136 @@ proc overflow_tracks {report} {
     error "unparsed entries in $report"
   }
   return $tracks
+}
+
+# Leaf buffers for new flops
+set leaf_master sg13g2_buf_8
+set leaf_count 0
+
+proc split_by_place {sinks} {
+  if {[llength $sinks] <= $::max_fanout} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [iterm_xy $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [iterm_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -command [list apply {{axis a b} {
+    set pa [lindex [iterm_xy $a] $axis]
+    set pb [lindex [iterm_xy $b] $axis]
+    expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_by_place [lrange $sorted $half end]]]
+}
+
+# The net for a new leaf buffer: one level above the nearest leaf, so that
+# the new flops sit as deep in the tree as their neighbours, with a free
+# load, and the nearest of those
+proc leaf_parent {root xy} {
+  lassign $xy x y
+  set nearest_leaf "NULL"
+  set nearest_distance 0
+  foreach item [tree_nets $root] {
+    lassign $item net parity leaf depth
+    if {$parity != 0 || !$leaf} {
+      continue
+    }
+    lassign [net_xy $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$nearest_leaf eq "NULL" || $distance < $nearest_distance} {
+      set nearest_leaf $item
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_leaf eq "NULL"} {
+    error "no leaf in the tree of [$root getName]"
+  }
+  set wanted [expr {max(0, [lindex $nearest_leaf 3] - 1)}]
+  set best "NULL"
+  set best_key {}
+  foreach item [tree_nets $root] {
+    lassign $item net parity leaf depth
+    if {$parity != 0 || ($leaf && $net ne $root) || [load_count $net] >= $::max_fanout} {
+      continue
+    }
+    lassign [net_xy $net] net_x net_y
+    set key [list [expr {abs($depth - $wanted)}] [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    if {$best eq "NULL" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net with a free load above the leaves of [$root getName]"
+  }
+  set depth -1
+  foreach item [tree_nets $root] {
+    if {[lindex $item 0] eq $best} {
+      set depth [lindex $item 3]
+    }
+  }
+  return [list $best [expr {max(0, $wanted - $depth)}] [expr {max($wanted, $depth) + 1}]]
+}
+
+proc hang_on_tree {source sinks} {
+  switch -- [lindex $source 0] {
+    port { set root [[$::block findBTerm [lindex $source 1]] getNet] }
+    gate { set root [[[$::block findInst [lindex $source 1]] findITerm GCLK] getNet] }
+    new { set root [[[$::block findInst [lindex $source 1]] findITerm GCLK] getNet] }
+    default { error "new flops clocked from $source" }
+  }
+  foreach sink $sinks {
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
+    }
+  }
+  foreach group [split_by_place $sinks] {
+    set xy [mean_point [lmap iterm $group {iterm_xy $iterm}] {0 0}]
+    set missing 0
+    set leaf_depth 1
+    if {[lindex $source 0] eq "new"} {
+      set parent $root
+    } else {
+      lassign [leaf_parent $root $xy] parent missing leaf_depth
+    }
+    incr ::leaf_count
+    set name "${::prefix}clock_leaf_$::leaf_count"
+    dict set ::touched [$parent getName] $parent
+
+    # Where the free load lies above the leaves' parents, buffers in series
+    # make up the missing levels.
+    for {set level 1} {$level <= $missing} {incr level} {
+      set stage [odb::dbInst_create $::block [$::db findMaster $::leaf_master] "${name}_level_$level"]
+      set stage_net [odb::dbNet_create $::block "${name}_level_${level}_out"]
+      $stage_net setSigType CLOCK
+      [$stage findITerm A] connect $parent
+      [$stage findITerm X] connect $stage_net
+      $stage setLocation [expr {round([lindex $xy 0])}] [expr {round([lindex $xy 1])}]
+      $stage setPlacementStatus PLACED
+      lappend ::new_cells $stage
+      dict set ::touched [$stage_net getName] $stage_net
+      set parent $stage_net
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::leaf_master] $name]
+    set net [odb::dbNet_create $::block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach sink $group {
+      $sink connect $net
+    }
+    $buffer setLocation [expr {round([lindex $xy 0])}] [expr {round([lindex $xy 1])}]
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    dict set ::touched [$parent getName] $parent
+    dict set ::touched [$net getName] $net
+    set key [$root getName]
+    if {[dict exists $::tree_cache $key]} {
+      dict set ::tree_cache $key [concat [dict get $::tree_cache $key] [list [list $net 0 1 $leaf_depth]]]
+    }
+    puts $::changes "clock leaf $name for [llength $group] flops of $source on [$parent getName], $missing levels added"
+  }
 }
