@@ -44,6 +44,7 @@ foreach entry $patch_cells {
   } else {
     set cell_name $prefix$name
   }
+  set cell_name [database_name $cell_name]
   if {[$block findInst $cell_name] ne "NULL"} {
     error "the release already has a cell $cell_name"
   }
@@ -211,3 +212,11 @@ finish_routed final
 close $changes
 write_routed final
 report_routed_timing final
+
+# The alarm compare, from the picker's registers into the flag registers
+set flag_pins [get_pins -quiet {u_output.output_alarm*/D u_output.skid_alarm*/D}]
+if {[llength $flag_pins] != 3} {
+  error "found [llength $flag_pins] alarm flag registers, not 3"
+}
+report_checks -path_delay max -corner slow -from [get_cells {u_picker.*}] -to $flag_pins -digits 3
+report_checks -path_delay max -corner slow -to $flag_pins -digits 3 -format end -group_path_count 3

@@ -5,9 +5,16 @@ set new_by_name [dict create]
 set new_nets [dict create]
 
 # Nets and cells of the patch
+# The database keeps the brackets of a flattened name escaped, as the
+# netlist reader left them in the release, so that the DEF and the
+# parasitics name the new objects as they name the old ones.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
+}
+
 proc patch_net {name} {
   if {![dict exists $::new_nets $name]} {
-    set net_name $::prefix$name
+    set net_name [database_name $::prefix$name]
     if {[$::block findNet $net_name] ne "NULL"} {
       error "the release already has a net $net_name"
     }
@@ -370,7 +377,7 @@ proc boundary_net {spec iterm} {
       set pin [$inst findITerm [lindex $spec 2]]
       set root [$pin getNet]
       if {$root eq "NULL"} {
-        set root [odb::dbNet_create $::block "$::prefix[lindex $spec 1]_[lindex $spec 2]"]
+        set root [odb::dbNet_create $::block [database_name "$::prefix[lindex $spec 1]_[lindex $spec 2]"]]
         $pin connect $root
       }
       return [nearest_tree_net $root $xy $clock]
@@ -568,7 +575,7 @@ proc stitch_new_flops {chains cells} {
       set q [$inst findITerm Q]
       set net [$q getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "$::prefix[plain_name $inst]_scan"]
+        set net [odb::dbNet_create $::block [database_name "$::prefix[plain_name $inst]_scan"]]
         $q connect $net
       }
       dict set ::touched [$net getName] $net
