@@ -2,7 +2,7 @@
 
 # The checks read the layout as it stands and never rebuild it, so run the
 # flow first. A missing input fails the check.
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_THREADS := 4
 CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_DEF ?= $(CHECK_NETLIST:.v=.def)

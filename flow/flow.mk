@@ -92,6 +92,7 @@ layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png
 # abstract. The rest are copies of the routed design's files, the
 # constraints, and the reports of the own checks (run 'make checks' first).
 HANDOFF_DIR ?= $(BUILD)/handoff
+CHECK_DIR ?= $(BUILD)/checks
 handoff_session = mkdir -p $(HANDOFF_DIR) && LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_CORNER=$(1) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(LAYOUT_SDC) taskset -c $(LAYOUT_CPUS) \
   $(PNR) -no_init -exit -log $(HANDOFF_DIR)/$(1).log flow/handoff.tcl
@@ -110,10 +111,10 @@ handoff-views: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(H
 		cp $(LAYOUT_DIR)/$${pair%%:*} $(HANDOFF_DIR)/$${pair#*:}; \
 	done
 	cp $(LAYOUT_SDC) $(HANDOFF_DIR)/$(TOP).sdc
-	@for report in $(BUILD)/checks/power/busy.power.txt $(BUILD)/checks/slices/slice_placement.csv; do \
+	@for report in $(CHECK_DIR)/power/busy.power.txt $(CHECK_DIR)/slices/slice_placement.csv; do \
 		test -s $$report || { echo "handoff: FAIL (missing $$report: run make checks)"; exit 1; }; \
 	done
-	cp $(BUILD)/checks/slices/slice_placement.csv $(HANDOFF_DIR)/$(TOP)_slice_placement.csv
+	cp $(CHECK_DIR)/slices/slice_placement.csv $(HANDOFF_DIR)/$(TOP)_slice_placement.csv
 	@ls $(HANDOFF_DIR)
 
 # Antenna figures, power report and manifest of the hand-off
@@ -171,10 +172,10 @@ handoff-antenna-fault: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 
 # Power report from the outputs of the idle power check
 POWER_REPORT := $(HANDOFF_DIR)/$(TOP)_power.txt
-POWER_CHECK_OUTPUTS := $(addprefix $(BUILD)/checks/power/,power.log busy.power.txt idle.power.txt)
+POWER_CHECK_OUTPUTS := $(addprefix $(CHECK_DIR)/power/,power.log busy.power.txt idle.power.txt)
 $(POWER_REPORT): flow/power_report.py checks/idle_power.tcl $(wildcard $(POWER_CHECK_OUTPUTS))
 	@mkdir -p $(@D)
-	python3 flow/power_report.py --power-dir $(BUILD)/checks/power --check-script checks/idle_power.tcl \
+	python3 flow/power_report.py --power-dir $(CHECK_DIR)/power --check-script checks/idle_power.tcl \
 		--corner "typical, 1.2 V, 25 C" --corner-views typ_1p20V_25C --netlist $(CHECK_NETLIST) \
 		--top $(TOP) --output $@
 
