@@ -4,18 +4,20 @@ against the adjusted capacity, are allowed only where signoff/pending lists
 them. The overflow row must begin with its figure ('1 track over ...'), and
 an overflow above that figure fails too.
 
-usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE
+usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE [LEVEL]
 
 SLACK_FILE holds 'figure corner value' lines from the flow's timer;
 OVERFLOW_FILE holds 'overflow_tracks ROUTE tracks' lines from the global
-routing stage, for its first route and for the route after repair.
+routing stage, for its first route and for the route after repair. LEVEL names the
+pending rows of the slack figures (bottom_tracker, or bottom_tracker_alarm
+for the ECO database).
 """
 import re
 import sys
 
 SLACK_FIGURES = {
-    "setup_wns_ns": "bottom_tracker:slack:setup",
-    "hold_wns_ns": "bottom_tracker:slack:hold",
+    "setup_wns_ns": "slack:setup",
+    "hold_wns_ns": "slack:hold",
 }
 OVERFLOW_ROUTES = ("first", "repaired")
 OVERFLOW_ROW = "global_route_overflow"
@@ -34,9 +36,10 @@ def read_figures(path, name):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE")
-    slack_path, overflow_path, pending_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit("usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE [LEVEL]")
+    slack_path, overflow_path, pending_path = sys.argv[1:4]
+    level = sys.argv[4] if len(sys.argv) == 5 else "bottom_tracker"
     slacks = {figure: value for (figure, _), value in read_figures(slack_path, "*").items()}
     overflow = {route: value for (_, route), value in read_figures(overflow_path, "overflow_tracks").items()}
     rows = {}
@@ -46,7 +49,8 @@ def main():
             rows[key] = reason.strip()
 
     misses = 0
-    for figure, prefix in SLACK_FIGURES.items():
+    for figure, check in SLACK_FIGURES.items():
+        prefix = f"{level}:{check}"
         if figure not in slacks:
             print(f"FAIL: {figure} missing from {slack_path}")
             misses += 1
