@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Antenna figures of chosen inputs in release 1.0's and the ECO's hand-off
+antenna reports, as a table, and every input of the ECO held to a limit on
+its block-side ratio (CAR)
+
+usage: antenna_inputs.py --release REPORT --eco REPORT --limit CAR --table OUT PIN...
+"""
+import argparse
+import sys
+
+
+class Unreadable(Exception):
+    pass
+
+
+# Rows of antenna_lef.py's report: pin, direction, gate, diff, metal, CAR, cell and source
+def read_report(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    rows = {}
+    for line in lines:
+        words = line.split()
+        if not words or line.startswith("#") or words[:2] == ["pin", "dir"]:
+            continue
+        if len(words) < 7 or words[1] not in ("INPUT", "OUTPUT", "INOUT"):
+            raise Unreadable(f"{path}: unparsed line: {line}")
+        pin, direction, _, _, metal, ratio = words[:6]
+        try:
+            rows[pin] = {
+                "direction": direction,
+                "metal": None if metal == "-" else float(metal),
+                "ratio": None if ratio == "-" else float(ratio),
+                "cell": words[6].rstrip(","),
+            }
+        except ValueError:
+            raise Unreadable(f"{path}: unparsed figure: {line}")
+    if not rows:
+        raise Unreadable(f"{path}: no pin rows")
+    return rows
+
+
+def figure(value, digits):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--eco", required=True)
+    parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("pins", nargs="+")
+    options = parser.parse_args()
+
+    try:
+        release = read_report(options.release)
+        eco = read_report(options.eco)
+    except Unreadable as error:
+        print(f"FAIL: {error}")
+        return 1
+    missing = [f"{pin} ({name})" for pin in options.pins for name, rows in (("release", release), ("ECO", eco))
+               if pin not in rows]
+    if missing:
+        print(f"FAIL: no row for {', '.join(missing)}")
+        return 1
+
+    # Table of the chosen inputs
+    header = ["Pin", "Release metal um2", "Release CAR", "Release first cell", "ECO metal um2", "ECO CAR",
+              "ECO first cell"]
+    rows = [[pin, figure(release[pin]["metal"], 3), figure(release[pin]["ratio"], 2), release[pin]["cell"],
+             figure(eco[pin]["metal"], 3), figure(eco[pin]["ratio"], 2), eco[pin]["cell"]]
+            for pin in options.pins]
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [f"Antenna figures of {len(options.pins)} inputs, from {options.release} and {options.eco}", "", rule,
+             " ".join(word.ljust(width) for word, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(word.ljust(width) for word, width in zip(row, widths)).rstrip() for row in rows]
+    lines += [rule, ""]
+    with open(options.table, "w") as table:
+        table.write("\n".join(lines))
+    print("\n".join(lines))
+
+    # Every input of the ECO against the limit; an input without a cell has no figure
+    inputs = [pin for pin, row in eco.items() if row["direction"] == "INPUT"]
+    rated = [pin for pin in inputs if eco[pin]["ratio"] is not None]
+    over = sorted((pin for pin in rated if eco[pin]["ratio"] > options.limit), key=lambda pin: -eco[pin]["ratio"])
+    for pin in over:
+        print(f"MISS: {pin} CAR {eco[pin]['ratio']:.2f} in the ECO, above {options.limit:g}")
+    worst = max(rated, key=lambda pin: eco[pin]["ratio"]) if rated else None
+    print(f"FIGURE eco_input_car_max {figure(eco[worst]['ratio'], 2) if worst else '-'}"
+          f"{f' ({worst})' if worst else ''}")
+    print(f"ECO inputs: {len(rated)} with a figure, {len(inputs) - len(rated)} that reach no cell, "
+          f"{len(over)} above {options.limit:g}")
+    if not rated:
+        print("FAIL: no input of the ECO has an antenna figure")
+        return 1
+    if over:
+        print(f"FAIL: {len(over)} inputs of the ECO above a CAR of {options.limit:g}")
+        return 1
+    print(f"PASS: every input of the ECO at or below a CAR of {options.limit:g}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
