@@ -137,6 +137,7 @@ FORCE:
 
 # ECO 1 on release 1.0
 include eco/alarm.mk
+include eco/alarm_checks.mk
 
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test

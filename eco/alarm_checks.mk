@@ -1,0 +1,83 @@
+# Own checks, route gate, equivalence and hand-off of the ECO database
+# Each target runs the release's rule in a make of its own, with the ECO's
+# folders in place of the release's.
+
+ALARM_CHECK_DIR := $(ALARM_DIR)/checks
+ALARM_HANDOFF_DIR := $(ALARM_DIR)/handoff
+ALARM_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_alarm
+RELEASE_HANDOFF_DIR := $(BUILD)/handoff
+
+# The ECO stage writes these files. The release's layout rules name the same
+# files once LAYOUT_DIR points at the ECO, so the makes below get them as old
+# files (-o), which are never remade.
+ALARM_DATABASE := $(addprefix $(ALARM_DIR)/,final.odb final.def final.v final.spef final_slack.txt \
+  final.gds chains.txt slices.csv global_route_overflow.txt)
+alarm_keep := $(addprefix -o ,$(ALARM_DATABASE))
+
+define alarm_database_present
+	@for file in $(ALARM_DATABASE); do \
+		test -s $$file || { echo "$@: FAIL (missing $$file: run make alarm)"; exit 1; }; \
+	done
+endef
+
+# Own checks
+# The ECO database has no placed DEF of its own, so the floorplan check
+# reads the routed one.
+alarm_check_vars := LAYOUT_DIR=$(ALARM_DIR) CHECK_DIR=$(ALARM_CHECK_DIR) FLOORPLAN_DEF=$(ALARM_DIR)/final.def \
+  RTL="$(ALARM_RTL)" BENCH="$(ALARM_BENCH)"
+ALARM_CHECKS := $(addprefix alarm-,$(CHECKS))
+.PHONY: alarm-checks $(ALARM_CHECKS) alarm-check-route
+
+alarm-checks: $(ALARM_SRC)/patched
+	$(MAKE) --no-print-directory checks $(alarm_check_vars)
+
+$(ALARM_CHECKS): alarm-%:
+	@$(MAKE) --no-print-directory $* $(alarm_check_vars)
+
+# Routed slack and global-route overflow, with the ECO's own pending rows for slack
+alarm-check-route:
+	python3 checks/route_gate.py $(ALARM_DIR)/final_slack.txt $(ALARM_DIR)/global_route_overflow.txt \
+		signoff/pending $(TOP)_alarm
+
+# Equivalence: the patched RTL against its netlist, and that against the ECO's
+.PHONY: alarm-equivalence
+alarm-equivalence: $(ALARM_SRC)/patched
+	$(MAKE) --no-print-directory equivalence RTL="$(ALARM_RTL)" SYNTH_DIR=$(ALARM_SYNTH_DIR) \
+		NETLIST=$(ALARM_DIR)/final.v EQ_DIR=$(ALARM_DIR)/equivalence
+
+# Hand-off views of the ECO database
+# The folder is emptied first, because views older than the ECO database
+# would pass as new while its files are taken as old.
+alarm_handoff_vars := LAYOUT_DIR=$(ALARM_DIR) CHECK_DIR=$(ALARM_CHECK_DIR) HANDOFF_DIR=$(ALARM_HANDOFF_DIR) \
+  SIGNOFF_PARASITICS=$(ALARM_SIGNOFF_DIR)/parasitics
+.PHONY: alarm-handoff alarm-handoff-spef-check alarm-lef-check alarm-antenna
+
+alarm-handoff:
+	$(alarm_database_present)
+	rm -rf $(ALARM_HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff $(alarm_handoff_vars) $(alarm_keep)
+	$(MAKE) --no-print-directory alarm-lef-check
+
+alarm-handoff-spef-check:
+	$(alarm_database_present)
+	$(MAKE) --no-print-directory handoff-spef-check $(alarm_handoff_vars) $(alarm_keep)
+
+# The chip keeps release 1.0's pin plan, so the ECO's abstract must have
+# its size and pins.
+alarm-lef-check:
+	@mkdir -p $(ALARM_HANDOFF_DIR)
+	python3 eco/lef_compare.py $(RELEASE_HANDOFF_DIR)/$(TOP).lef $(ALARM_HANDOFF_DIR)/$(TOP).lef \
+		> $(ALARM_HANDOFF_DIR)/lef_compare.log 2>&1 \
+		|| { grep -v "^ok" $(ALARM_HANDOFF_DIR)/lef_compare.log | tail -n 20; exit 1; }
+	@tail -n 2 $(ALARM_HANDOFF_DIR)/lef_compare.log
+
+# Antenna figures of the inputs that the ECO buffers at their pins, and every
+# input's ratio held to a quarter of the kit's cumulative limit of 200
+ALARM_ANTENNA_INPUTS := scan_mode scan_in[12] scan_in[13] scan_in[14] hresetn rst_n
+ALARM_ANTENNA_LIMIT := 50
+
+alarm-antenna:
+	@mkdir -p $(ALARM_HANDOFF_DIR)/check
+	python3 eco/antenna_inputs.py --release $(RELEASE_HANDOFF_DIR)/$(TOP)_antenna.txt \
+		--eco $(ALARM_HANDOFF_DIR)/$(TOP)_antenna.txt --limit $(ALARM_ANTENNA_LIMIT) \
+		--table $(ALARM_HANDOFF_DIR)/check/antenna_inputs.rst $(foreach pin,$(ALARM_ANTENNA_INPUTS),'$(pin)')
