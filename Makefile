@@ -162,12 +162,35 @@ test:
 
 # The whole sign-off: every result built again from the committed files,
 # then the own checks, the hand-off views and the sign-off command, and at
-# last the hand-off parasitics against those that the sign-off extracted
+# last the hand-off parasitics against those that the sign-off extracted.
+# Release 1.0 comes first, and the ECO is built on its routed database.
+# The two sign-off runs go side by side on cores of their own, once both
+# builds are done, so that neither reads a build that is still changing.
+# Each must end in SIGNOFF PASS, since the command exits 0 on OPEN too.
+RELEASE_SIGNOFF_CPUS ?= 8-14
+RELEASE_SIGNOFF_JOBS ?= 7
+ALARM_SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
+ALARM_SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
+
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR) $(ALARM_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) layout
 	$(MAKE) checks
 	$(MAKE) handoff
-	signoff run signoff/$(TOP).toml
+	$(MAKE) alarm
+	$(MAKE) alarm-checks
+	$(MAKE) alarm-handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(RELEASE_SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j $(RELEASE_SIGNOFF_JOBS) \
+		> $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & release=$$!; \
+	taskset -c $(ALARM_SIGNOFF_CPUS) signoff run signoff/$(TOP)_alarm.toml -j $(ALARM_SIGNOFF_JOBS) \
+		2>&1 | tee $(SIGNOFF_LOGS)/$(TOP)_alarm.log; \
+	wait $$release; cat $(SIGNOFF_LOGS)/$(TOP).log
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP).log)
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_alarm.log)
 	$(MAKE) handoff-spef-check
+	$(MAKE) alarm-handoff-spef-check
+	$(MAKE) alarm-antenna
