@@ -23,6 +23,34 @@ step() {
   fi
 }
 
+# A step that runs beside the next ones, on cores of its own, and is judged
+# when it is collected
+declare -A running
+begin() {
+  local name=$1
+  shift
+  echo "=== $name (beside the next steps)"
+  "$@" >"$log/$name.log" 2>&1 &
+  running[$name]=$!
+}
+collect() {
+  local name=$1
+  echo "=== $name"
+  if wait "${running[$name]}"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of $log/$name.log)"
+    tail -n 30 "$log/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Sources of the ECO, the patched copy of release 1.0's
+step alarm-sources make alarm-sources
+begin alarm-signoff-sources taskset -c 8-14 signoff run signoff/bottom_tracker_alarm.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/alarm_sources -j 7
+
 # Sources: lock, design, testbench, coverage and mutants
 step signoff-sources signoff run signoff/bottom_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources -j 8
 
@@ -41,6 +69,14 @@ step gated-flops make check-gated-flops
 
 # The last netlist of the flow against the RTL
 step equivalence make equivalence
+
+# ECO on the routed database: its sources, the ECO stage, the slack gate,
+# constraints and taps, and equivalence with the patched RTL
+collect alarm-signoff-sources
+step alarm make alarm
+step alarm-gate make alarm-check-route
+step alarm-early signoff run signoff/bottom_tracker_alarm.toml --early build/alarm/final.def --out build/signoff/alarm_early
+step alarm-equivalence make alarm-equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
