@@ -146,3 +146,102 @@ reason = "every access is a word access, and a sequential transfer is served lik
 [frozen]
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
+
+# Size of the change against release 1.0, recorded without bounds
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# Faults of the own checks on the ECO database
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/swap_chain_flops.py build/alarm/final.v build/alarm/chains.txt 3 200"
+command = "make alarm-check-scan"
+says = "chain 3 has its flops in another order than the record"
+needs = ["build/alarm/final.v", "build/alarm/chains.txt"]
+
+[[fault]]
+name = "control_flop_without_reset"
+build = "python3 tests/faults/unreset_flop.py build/alarm/final.v u_output.rec_tlast"
+command = "make alarm-check-reset-x"
+says = "rec_tlast is x after reset"
+needs = ["build/alarm/final.v"]
+
+[[fault]]
+name = "gates_replaced_by_buffers"
+build = "python3 tests/faults/ungate_clocks.py build/alarm/final.v 94.9"
+command = "make alarm-check-gated-flops"
+says = "of flops are behind a clock gate, below 95"
+needs = ["build/alarm/final.v"]
+
+[[fault]]
+name = "test_enable_on_tie_cell"
+build = "python3 tests/faults/tie_test_enable.py build/alarm/final.v"
+command = "make alarm-check-gate-enables"
+says = "SCE comes from cell fault_test_enable_tie (sg13g2_tielo)"
+needs = ["build/alarm/final.v"]
+
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slot_register.py build/alarm/final.def build/alarm/slices.csv 6"
+command = "make alarm-check-slices"
+says = "from its slot, more than 5 um"
+needs = ["build/alarm/final.def", "build/alarm/slices.csv"]
+
+[[fault]]
+name = "macro_rotated"
+build = "python3 tests/faults/rotate_macro.py build/alarm/final.def"
+command = "make alarm-check-floorplan"
+says = "orientation R180 (R0 or MX)"
+needs = ["build/alarm/final.def", "build/alarm/chains.txt"]
+
+[[fault]]
+name = "placed_chain_of_1001"
+build = "python3 tests/faults/join_chains.py build/alarm/final.def build/alarm/chains.txt 0 1001"
+command = "make alarm-check-floorplan"
+says = "MISS: chain 0: 1001 flops from scan_in[0] to scan_out[0]"
+needs = ["build/alarm/final.def", "build/alarm/chains.txt"]
+
+[[fault]]
+name = "recorded_chain_of_1001"
+build = "python3 tests/faults/join_record_chains.py build/alarm/chains.txt 0 1001"
+command = "make alarm-check-floorplan"
+says = "chain 0 (1001 listed, 1001 lines"
+needs = ["build/alarm/final.def", "build/alarm/chains.txt"]
+
+[[fault]]
+name = "negative_setup_slack"
+build = "python3 tests/faults/set_figure.py build/alarm/final_slack.txt setup_wns_ns slow -0.050"
+command = "make alarm-check-route"
+says = "setup_wns_ns -0.050 ns and no pending row"
+needs = ["build/alarm/final_slack.txt", "build/alarm/global_route_overflow.txt"]
+
+[[fault]]
+name = "overflow_above_pending"
+build = "python3 tests/faults/set_figure.py build/alarm/global_route_overflow.txt overflow_tracks repaired 40"
+command = "make alarm-check-route"
+says = "repaired global route 40 tracks over the adjusted capacity"
+needs = ["build/alarm/final_slack.txt", "build/alarm/global_route_overflow.txt"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/alarm/handoff/bottom_tracker.lef rec_tvalid 0.48"
+command = "make alarm-lef-check"
+says = "MISS: pin rec_tvalid shapes"
+needs = ["build/handoff/bottom_tracker.lef", "build/alarm/handoff/bottom_tracker.lef"]
+
+[[fault]]
+name = "idle_toggle_flops"
+build = "python3 tests/faults/toggle_flops.py build/alarm/final.v build/alarm/final.def 1400"
+command = "make alarm-check-idle-power"
+says = "of the busy figure, above 15%"
+needs = ["build/alarm/final.v", "build/alarm/final.def", "build/alarm/final.spef"]
+release = true
