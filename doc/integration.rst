@@ -73,6 +73,8 @@ sign-off run (``build/signoff/bottom_tracker/parasitics``, or
 ``SIGNOFF_PARASITICS``), line by line apart from ``*DATE``, and fails when
 they are missing. ``make signoff`` runs it after the sign-off command. On
 the route-8 sign-off run all three were equal (3,290,478 lines each).
+``make alarm-handoff-spef-check`` does the same for the ECO's hand-off
+against its own sign-off run (``build/signoff/bottom_tracker_alarm``).
 
 Timing models
 -------------
