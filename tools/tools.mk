@@ -15,7 +15,11 @@ DROP_OUTPUT = tclsh tools/drop_output.tcl
 
 # Simulator (poppy)
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
-SIMULATE = poppy sim --top $(BENCH_TOP)
+# The kit's SRAM models check setup and hold at their pins, and at zero delay
+# those checks fail whenever a pin changes at the clock edge. The simulator can
+# print the last such warning after the bench's last line, which the sim rule
+# reads, so the checks are turned off.
+SIMULATE = poppy sim --top $(BENCH_TOP) +notimingchecks
 
 # Placement and routing (laypnr); OpenROAD itself draws the pictures
 PNR := laypnr
