@@ -7,8 +7,11 @@ ALARM_DIR := $(BUILD)/alarm
 ALARM_SRC := $(ALARM_DIR)/src
 ALARM_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ALARM_RTL := $(addprefix $(ALARM_SRC)/,$(RTL))
-ALARM_BENCH := $(addprefix $(ALARM_SRC)/,$(BENCH))
-ALARM_SIM_TESTS ?= $(SIM_TESTS)
+# The simulator's runs also bind in a random extra synchronizer cycle for
+# alarm_order. It reaches inside the design, so the sign-off's bench list in
+# eco/design.json leaves it out.
+ALARM_BENCH := $(addprefix $(ALARM_SRC)/,$(BENCH)) $(ALARM_SRC)/tb/synchronizer_jitter.sv
+ALARM_SIM_TESTS ?= $(SIM_TESTS) alarm alarm_order alarm_resets
 ALARM_SYNTH_DIR := $(ALARM_DIR)/synth
 ALARM_NETLIST := $(ALARM_SYNTH_DIR)/$(TOP).v
 

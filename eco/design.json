@@ -65,7 +65,10 @@
       "+test=edges +seed=1",
       "+test=seabed +seed=1",
       "+test=resets +seed=1",
-      "+test=capture +seed=1"
+      "+test=capture +seed=1",
+      "+test=alarm +seed=1",
+      "+test=alarm_order +seed=1",
+      "+test=alarm_resets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
