@@ -329,7 +329,7 @@
      check_register(AddressIrqEnable, 32'hF, "IRQ_ENABLE written in the first cycle after hresetn");
      check_register(AddressStatus, 32'h0, "STATUS after hresetn");
      check_register(AddressIrqStatus, 32'h0, "IRQ_STATUS after hresetn");
-@@ -1972,6 +2046,718 @@
+@@ -1972,6 +2046,720 @@
      expect_events(0);
    endtask
  
@@ -597,6 +597,8 @@
 +    check_alarm_register(32'h0000_0000, 32'h0000_0000);
 +    bus_write(AddressIrqEnable, 32'hFFFF_FFFF);
 +    check_register(AddressIrqEnable, 32'h1F, "IRQ_ENABLE after all ones");
++    bus_write(AddressIrqEnable, 32'h0000_000F);
++    check_register(AddressIrqEnable, 32'h0F, "IRQ_ENABLE after writing 0F");
 +    bus_write(AddressIrqStatus, 32'(ObstacleAlarm));
 +    check_register(AddressIrqStatus, 32'h0, "IRQ_STATUS after clearing bit 4 alone");
 +    check_alarm_register(32'h0005_0123, 32'h0005_0123);
@@ -633,16 +635,16 @@
 +    if (ping_alarm_records != 342)
 +      fail($sformatf("bench: %0d records alarm below 30, the 342 with an entry at 29 expected", ping_alarm_records));
 +
-+    // R at the ends of its range
++    // R at the ends of its range, with irq off for the alarm
 +    for (int beam = 0; beam < Beams; beam++)
 +      near_range[beam] = beam % 3 == 0 ? 18 : beam % 3 == 1 ? 19 : 0;
 +    apply(with_alarm(set, 19, 7), 1'b0);
 +    settle();
 +    generate_returns(80);
++    set_irq_enable(5'h0F);
 +    stepped_ping(80, 0);
 +    if (ping_alarm_records != 342)
 +      fail($sformatf("bench: %0d records alarm below 19, the 342 with an entry at 18 expected", ping_alarm_records));
-+    set_irq_enable(5'h0F);
 +    apply(with_alarm(set, 4095, 7), 1'b0);
 +    settle();
 +    generate_returns(80);
@@ -1048,7 +1050,7 @@
    // Watchdogs
    initial begin : watchdog
      int last;
-@@ -2020,16 +2806,19 @@
+@@ -2020,16 +2808,19 @@
      repeat (3) @(posedge clk);
  
      case (test)
