@@ -329,7 +329,7 @@
      check_register(AddressIrqEnable, 32'hF, "IRQ_ENABLE written in the first cycle after hresetn");
      check_register(AddressStatus, 32'h0, "STATUS after hresetn");
      check_register(AddressIrqStatus, 32'h0, "IRQ_STATUS after hresetn");
-@@ -1972,6 +2046,720 @@
+@@ -1972,6 +2046,741 @@
      expect_events(0);
    endtask
  
@@ -901,7 +901,7 @@
 +  task automatic alarm_fabric_reset_sweep(int steps, real step_ns);
 +    clear_returns();
 +    set_region(far_range, 0, 31, 0, 31, 45);
-+    for (int beam = 6; beam < Beams; beam += 12)
++    for (int beam = 6; beam < Beams; beam += 10)
 +      near_range[beam] = 22;
 +    generate_returns(64);
 +    sink_budget = 0;
@@ -943,6 +943,27 @@
 +      check_alarm_status(1'b0, "an alarm cleared after hresetn");
 +
 +      // The next alarm, from a handshake back at idle and the core's own setting
++      run_to_next_alarm();
++      accept_records(1);
++      check_alarm_status(1'b1, "the first alarm after hresetn");
++    end
++
++    // An alarm whose request is already up in the first cycle after the release is taken without a status bit
++    for (int step = 0; step < 4; step++) begin
++      real asserted_ns;
++
++      run_to_next_alarm();
++      check_alarm_status(1'b0, "the records before the alarm inside hresetn");
++      @(negedge hclk);
++      assert_fabric_reset();
++      asserted_ns = $realtime;
++      #(3.1 + 7.3 * step);
++      accept_records(1);
++      #(asserted_ns + 100.0 - $realtime);
++      void'(bus_post(1'b1, AddressIrqEnable, 32'h1F));
++      release_fabric_reset();
++      irq_enable_mirror = 5'h1F;
++      check_alarm_status(1'b0, $sformatf("an alarm accepted %0.1f ns into hresetn", 3.1 + 7.3 * step));
 +      run_to_next_alarm();
 +      accept_records(1);
 +      check_alarm_status(1'b1, "the first alarm after hresetn");
@@ -1050,7 +1071,7 @@
    // Watchdogs
    initial begin : watchdog
      int last;
-@@ -2020,16 +2808,19 @@
+@@ -2020,16 +2829,19 @@
      repeat (3) @(posedge clk);
  
      case (test)
