@@ -329,7 +329,7 @@
      check_register(AddressIrqEnable, 32'hF, "IRQ_ENABLE written in the first cycle after hresetn");
      check_register(AddressStatus, 32'h0, "STATUS after hresetn");
      check_register(AddressIrqStatus, 32'h0, "IRQ_STATUS after hresetn");
-@@ -1972,6 +2046,741 @@
+@@ -1972,6 +2046,749 @@
      expect_events(0);
    endtask
  
@@ -602,6 +602,14 @@
 +    bus_write(AddressIrqStatus, 32'(ObstacleAlarm));
 +    check_register(AddressIrqStatus, 32'h0, "IRQ_STATUS after clearing bit 4 alone");
 +    check_alarm_register(32'h0005_0123, 32'h0005_0123);
++
++    // Every unmapped word, so that no address but 0x20 reaches ALARM
++    for (int address = 'h24; address < 'h100; address += 4) begin
++      bus_write(8'(address), 32'hFFFF_FFFF);
++      check_register(8'(address), 32'h0, $sformatf("address %02h", address));
++    end
++    check_register(AddressAlarm, 32'h0005_0123, "ALARM after writes to every unmapped address");
++    check_register(AddressIrqStatus, 32'h0, "IRQ_STATUS after writes to every unmapped address");
 +    @(negedge hclk);
 +    assert_fabric_reset();
 +    #100.0;
@@ -1071,7 +1079,7 @@
    // Watchdogs
    initial begin : watchdog
      int last;
-@@ -2020,16 +2829,19 @@
+@@ -2020,16 +2837,19 @@
      repeat (3) @(posedge clk);
  
      case (test)
