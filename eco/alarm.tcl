@@ -205,7 +205,7 @@ route_in_detail alarm_route
 extract_routes $layout_dir/alarm_route.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_routed alarm_repair
+repair_alarm alarm_repair
 puts $overflow_record "overflow_tracks repaired [overflow_tracks $layout_dir/alarm_repair_congestion.rpt]"
 close $overflow_record
 finish_routed final

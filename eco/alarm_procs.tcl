@@ -344,10 +344,48 @@ proc new_clock_leaf {root leaf xy} {
   return $net
 }
 
+# A new clock gate takes its clock where the release's gates of that
+# clock take theirs, on the nearest such net with a free load, so that its
+# flops are no later than those of the other gates.
+proc gate_clock_net {root xy} {
+  lassign $xy x y
+  set best "NULL"
+  set best_distance 0
+  foreach item [tree_nets $root] {
+    set net [lindex $item 0]
+    if {[lindex $item 1] != 0 || [load_count $net] >= $::max_fanout} {
+      continue
+    }
+    set feeds_gate 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_gate 1
+      }
+    }
+    if {!$feeds_gate} {
+      continue
+    }
+    lassign [net_xy $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    return [nearest_tree_net $root $xy 1]
+  }
+  return $best
+}
+
 # The release's net for a pin at the cone boundary
 proc boundary_net {spec iterm} {
   set xy [iterm_xy $iterm]
   set clock [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+  if {$clock && [lindex $spec 0] eq "port"
+      && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+    return [gate_clock_net [[$::block findBTerm [lindex $spec 1]] getNet] $xy]
+  }
   switch -- [lindex $spec 0] {
     port {
       # A port's own net is left to its input cell where it has one.
@@ -870,4 +908,54 @@ proc hang_on_tree {source sinks} {
     }
     puts $::changes "clock leaf $name for [llength $group] flops of $source on [$parent getName], $missing levels added"
   }
+}
+
+# Repair on the extracted routes
+# As the release's repair of its routed database, but setup is repaired to
+# 0.45 ns on the nominal parasitics. The new compare path starts at the
+# deep tree of the active settings and ends at the output stage's shallow
+# one, and with the kit's own Liberty and the sign-off's 12% of extra
+# wire capacitance it kept only -0.05 ns of the 0.2 ns that the release's
+# margin leaves.
+set alarm_setup_margin 0.45
+proc repair_alarm {stage} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [dict create]
+  set movable [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set movable [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  global_route -start_incremental
+  set_repair_margins
+  repair_design -slew_margin 70 -cap_margin 30
+  repair_timing -setup -setup_margin $::alarm_setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+  clear_repair_margins
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $movable $name] && [dict get $movable $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "$stage: $added cells added, [expr {[dict size $movable] - [llength $locked]}] resized or removed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $::layout_dir/${stage}_congestion.rpt
+  route_in_detail $stage
 }
