@@ -55,8 +55,25 @@ alarm_handoff_vars := LAYOUT_DIR=$(ALARM_DIR) CHECK_DIR=$(ALARM_CHECK_DIR) HANDO
 alarm-handoff:
 	$(alarm_database_present)
 	rm -rf $(ALARM_HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff $(alarm_handoff_vars) $(alarm_keep)
+	$(MAKE) --no-print-directory alarm-handoff-views $(alarm_handoff_vars) $(alarm_keep)
 	$(MAKE) --no-print-directory alarm-lef-check
+
+# The release's hand-off, with the constraints comparison through the
+# pending list: at the fast corner the ECO's stand-alone constraints time
+# hold a little below the project's, which choose other reference
+# registers there. The release's own targets make every view.
+.PHONY: alarm-handoff-views
+alarm-handoff-views: handoff-views $(ANTENNA_REPORT) $(POWER_REPORT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP).v \
+		$(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
+		$(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv $(HANDOFF_SLACK)
+	python3 flow/handoff_compare.py models --table $(HANDOFF_CHECK_DIR)/models.rst \
+		--block $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
+		--model $(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv
+	python3 eco/handoff_pending.py --pending signoff/pending --key alarm_handoff_hold -- \
+		--table $(HANDOFF_CHECK_DIR)/constraints.rst \
+		--slack $(HANDOFF_SLACK) --log $(filter %-handoff.log,$(HANDOFF_SLACK:.tsv=.log))
+	python3 flow/manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --target alarm-handoff \
+		--output $(HANDOFF_DIR)/manifest.csv $(HANDOFF_VIEWS)
 
 alarm-handoff-spef-check:
 	$(alarm_database_present)
@@ -81,3 +98,18 @@ alarm-antenna:
 	python3 eco/antenna_inputs.py --release $(RELEASE_HANDOFF_DIR)/$(TOP)_antenna.txt \
 		--eco $(ALARM_HANDOFF_DIR)/$(TOP)_antenna.txt --limit $(ALARM_ANTENNA_LIMIT) \
 		--table $(ALARM_HANDOFF_DIR)/check/antenna_inputs.rst $(foreach pin,$(ALARM_ANTENNA_INPUTS),'$(pin)')
+
+# The listed hold difference must not cover a larger one, nor a missing row
+.PHONY: alarm-handoff-pending-fault
+alarm-handoff-pending-fault:
+	@mkdir -p $(ALARM_HANDOFF_DIR)/check/fault
+	sed 's/^\(alarm_handoff_hold  *\)[0-9.]* ps/\10.5 ps/' signoff/pending > $(ALARM_HANDOFF_DIR)/check/fault/pending
+	@! cmp -s signoff/pending $(ALARM_HANDOFF_DIR)/check/fault/pending \
+		|| { echo "FAIL: the faulty pending list is the same as the project's"; exit 1; }
+	@if python3 eco/handoff_pending.py --pending $(ALARM_HANDOFF_DIR)/check/fault/pending --key alarm_handoff_hold -- \
+		--slack $(wildcard $(ALARM_HANDOFF_DIR)/check/slack-*.tsv) --log $(wildcard $(ALARM_HANDOFF_DIR)/check/slack-*-handoff.log) \
+		> $(ALARM_HANDOFF_DIR)/check/fault/pending.log 2>&1; then \
+		echo "FAIL: the hand-off comparison passed a hold difference over its row"; exit 1; \
+	else \
+		tail -n 1 $(ALARM_HANDOFF_DIR)/check/fault/pending.log; echo "PASS: the hand-off comparison fails on a difference over its row"; \
+	fi
