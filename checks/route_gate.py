@@ -40,6 +40,7 @@ def main():
         raise SystemExit("usage: route_gate.py SLACK_FILE OVERFLOW_FILE PENDING_FILE [LEVEL]")
     slack_path, overflow_path, pending_path = sys.argv[1:4]
     level = sys.argv[4] if len(sys.argv) == 5 else "bottom_tracker"
+    overflow_row = OVERFLOW_ROW if level == "bottom_tracker" else f"{level}_{OVERFLOW_ROW}"
     slacks = {figure: value for (figure, _), value in read_figures(slack_path, "*").items()}
     overflow = {route: value for (_, route), value in read_figures(overflow_path, "overflow_tracks").items()}
     rows = {}
@@ -65,12 +66,12 @@ def main():
             print(f"ok: {figure} {value:.3f} ns{note}")
 
     listed_tracks = None
-    if OVERFLOW_ROW in rows:
-        match = re.match(r"([\d,]+) tracks? ", rows[OVERFLOW_ROW])
+    if overflow_row in rows:
+        match = re.match(r"([\d,]+) tracks? ", rows[overflow_row])
         if match:
             listed_tracks = int(match.group(1).replace(",", ""))
         else:
-            print(f"FAIL: pending row {OVERFLOW_ROW} does not begin with its figure in tracks")
+            print(f"FAIL: pending row {overflow_row} does not begin with its figure in tracks")
             misses += 1
     for route in OVERFLOW_ROUTES:
         if route not in overflow:
@@ -78,12 +79,12 @@ def main():
             misses += 1
             continue
         tracks = int(overflow[route])
-        if tracks > 0 and OVERFLOW_ROW not in rows:
-            print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity and no pending row {OVERFLOW_ROW}")
+        if tracks > 0 and overflow_row not in rows:
+            print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity and no pending row {overflow_row}")
             misses += 1
         elif tracks > 0 and listed_tracks is not None and tracks > listed_tracks:
             print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity, "
-                  f"more than the {listed_tracks} of pending row {OVERFLOW_ROW}")
+                  f"more than the {listed_tracks} of pending row {overflow_row}")
             misses += 1
         elif tracks > 0 and listed_tracks is None:
             print(f"FAIL: {route} global route {tracks} tracks over the adjusted capacity against no listed figure")

@@ -44,8 +44,12 @@ ALARM_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 ALARM_LIBERTY := $(firstword $(SLOW_LIBS))
 
-$(ALARM_DIR)/patch.tcl: eco/alarm_difference.py $(SYNTH_NETLIST) $(ALARM_NETLIST) $(LAYOUT_DIR)/final.v
-	python3 eco/alarm_difference.py --old $(SYNTH_NETLIST) --new $(ALARM_NETLIST) --routed $(LAYOUT_DIR)/final.v \
+# The release's netlist is named by its own path, since the sub-makes of the
+# ECO point SYNTH_DIR at the ECO's synthesis.
+ALARM_RELEASE_NETLIST := $(BUILD)/synth/$(TOP).v
+
+$(ALARM_DIR)/patch.tcl: eco/alarm_difference.py $(ALARM_RELEASE_NETLIST) $(ALARM_NETLIST) $(LAYOUT_DIR)/final.v
+	python3 eco/alarm_difference.py --old $(ALARM_RELEASE_NETLIST) --new $(ALARM_NETLIST) --routed $(LAYOUT_DIR)/final.v \
 		$(addprefix --lef ,$(ALARM_LEFS)) --liberty $(ALARM_LIBERTY) \
 		--output $@ --report $(ALARM_DIR)/difference.txt
 

@@ -160,7 +160,9 @@ puts $changes "cells removed: $removed"
 # Each of these inputs drives one buffer far inside the block, so the pin's
 # wire already used most of the antenna ratio. The buffer moves next to
 # the pin, and the long wire hangs on its output.
+set pin_nets {}
 foreach port {scan_mode scan_in[12] scan_in[13] scan_in[14] hresetn rst_n} {
+  lappend pin_nets [[$block findBTerm $port] getNet]
   set inst [move_to_pin $port]
   puts $changes "moved [$inst getName] to $port"
   foreach iterm [$inst getITerms] {
@@ -205,7 +207,22 @@ route_in_detail alarm_route
 extract_routes $layout_dir/alarm_route.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# The pin nets and their cells are kept from repair, which would otherwise
+# put a hold buffer between the pin and its cell, far away where a macro
+# lies under the pin, or size the buf_8 down again.
+foreach net $pin_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $moved_cells {
+  $inst setDoNotTouch 1
+}
 repair_alarm alarm_repair
+foreach net $pin_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $moved_cells {
+  $inst setDoNotTouch 0
+}
 puts $overflow_record "overflow_tracks repaired [overflow_tracks $layout_dir/alarm_repair_congestion.rpt]"
 close $overflow_record
 finish_routed final

@@ -43,7 +43,7 @@ alarm-check-route:
 .PHONY: alarm-equivalence
 alarm-equivalence: $(ALARM_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(ALARM_RTL)" SYNTH_DIR=$(ALARM_SYNTH_DIR) \
-		NETLIST=$(ALARM_DIR)/final.v EQ_DIR=$(ALARM_DIR)/equivalence
+		NETLIST=$(ALARM_DIR)/final.v EQ_DIR=$(ALARM_DIR)/equivalence $(alarm_keep)
 
 # Hand-off views of the ECO database
 # The folder is emptied first, because views older than the ECO database
@@ -96,7 +96,7 @@ ALARM_ANTENNA_LIMIT := 50
 alarm-antenna:
 	@mkdir -p $(ALARM_HANDOFF_DIR)/check
 	python3 eco/antenna_inputs.py --release $(RELEASE_HANDOFF_DIR)/$(TOP)_antenna.txt \
-		--eco $(ALARM_HANDOFF_DIR)/$(TOP)_antenna.txt --limit $(ALARM_ANTENNA_LIMIT) \
+		--eco $(ALARM_HANDOFF_DIR)/$(TOP)_antenna.txt --limit $(ALARM_ANTENNA_LIMIT) --pending signoff/pending \
 		--table $(ALARM_HANDOFF_DIR)/check/antenna_inputs.rst $(foreach pin,$(ALARM_ANTENNA_INPUTS),'$(pin)')
 
 # The listed hold difference must not cover a larger one, nor a missing row

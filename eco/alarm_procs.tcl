@@ -691,10 +691,12 @@ proc sweep_dead_cells {nets} {
 
 # Moving a port's only cell next to the pin
 # Where a macro lies under the pin, the nearest row is still some 130 um
-# away, so a cell with less gate area than a buf_8 is also swapped for one:
-# its 0.73 um2 of gate keeps the ratio of such a wire under 50.
+# away, and the wire must go round the macro. A cell with less gate area
+# than a buf_16 is therefore also swapped for one: with a buf_8 (0.73 um2
+# of gate) such a wire still gave a ratio of 76, and the buf_16's 1.45 um2
+# halve it.
 set moved_cells {}
-set pin_master sg13g2_buf_8
+set pin_master sg13g2_buf_16
 proc pin_gate_area {inst mterm} {
   set area 0.0
   set model [$mterm getDefaultAntennaModel]

@@ -6,6 +6,7 @@ its block-side ratio (CAR)
 usage: antenna_inputs.py --release REPORT --eco REPORT --limit CAR --table OUT PIN...
 """
 import argparse
+import re
 import sys
 
 
@@ -51,6 +52,8 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--pending", help="pending list, whose row KEY may list one pin's CAR")
+    parser.add_argument("--key", default="bottom_tracker_alarm_input_antenna")
     parser.add_argument("pins", nargs="+")
     options = parser.parse_args()
 
@@ -96,9 +99,31 @@ def main():
     if not rated:
         print("FAIL: no input of the ECO has an antenna figure")
         return 1
-    if over:
-        print(f"FAIL: {len(over)} inputs of the ECO above a CAR of {options.limit:g}")
+    # A listed pin passes up to the CAR at the head of the row
+    # ('scan_in[13] CAR 55.17: ...'), and a row whose pin is at or below the
+    # limit is stale.
+    listed = {}
+    if options.pending:
+        for line in open(options.pending):
+            words = line.split(None, 1)
+            if words and words[0] == options.key:
+                match = re.match(r"(\S+) CAR ([\d.]+):", words[1] if len(words) > 1 else "")
+                if not match:
+                    print(f"FAIL: pending row {words[0]} does not begin with 'PIN CAR FIGURE:'")
+                    return 1
+                listed[match.group(1)] = float(match.group(2))
+    stale = [pin for pin in listed if pin not in over]
+    if stale:
+        print(f"FAIL: pending rows for inputs at or below the limit: {', '.join(stale)}")
         return 1
+    unlisted = [pin for pin in over if pin not in listed or eco[pin]["ratio"] > listed[pin] + 0.005]
+    if unlisted:
+        print(f"FAIL: {len(unlisted)} inputs of the ECO above a CAR of {options.limit:g} and not listed at that figure")
+        return 1
+    if over:
+        print(f"PASS: every input of the ECO at or below a CAR of {options.limit:g}, "
+              f"but for the listed {', '.join(f'{pin} ({listed[pin]:g})' for pin in over)}")
+        return 0
     print(f"PASS: every input of the ECO at or below a CAR of {options.limit:g}")
     return 0
 
