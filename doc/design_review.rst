@@ -187,7 +187,7 @@ names the run that is planned.
        acknowledged.
      - ``alarm_order``: the last record alarming, and an alarm two
        records before the end, with a random extra synchronizer cycle on
-       each channel (planned)
+       each channel (in the simulator only, see Verification)
    * - E2
      - After a clear every gate is open, so a wall at range 200 in a
        forward beam is class 4, and the estimate follows it as it closes.
@@ -196,8 +196,8 @@ names the run that is planned.
      - Serious
      - ALARM gains a class select for classes 2, 3 and 4, all three
        selected at reset.
-     - ``alarm_wall``: a closing wall after a clear, with classes 3 and 4
-       and with class 3 alone (planned)
+     - ``alarm``, its closing-wall phase: a wall after a clear, with
+       classes 3 and 4 and with class 3 alone
    * - E3
      - ``make eco`` is already the release's timing repair. A second rule
        of that name would merge with it or override it, and a shared

@@ -167,7 +167,9 @@ applied to a copy like the RTL's and the model's. The nine runs above stay
 in it as they are. They leave ALARM at its reset value, so ``R = 0``, and
 their records, IRQ_STATUS and ``irq`` must equal those of release 1.0. The
 bench also checks in every run that bit 4 of IRQ_STATUS is set only after
-the model has named an accepted record as alarming. Four runs are added:
+the model has named an accepted record as alarming. Three runs are added.
+The sign-off takes at most twelve bench runs, so the closing wall of E2 is
+a phase of ``alarm``:
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +186,15 @@ the model has named an accepted record as alarming. Four runs are added:
        record held on ``rec_tready``, which must not alarm before it is
        accepted. A run of alarming records in consecutive cycles, whose
        alarms merge in the handshake, bit 4 cleared and set again by a
-       later alarm, IRQ_ENABLE bit 4 and ``irq``.
+       later alarm, IRQ_ENABLE bit 4 and ``irq``. A wall closing on forward
+       beams after a clear, classed as the bottom while the gate is open,
+       with classes 3 and 4 selected (it must alarm) and with class 3
+       alone (only where the model classes it an obstacle).
    * - ``alarm_order``
      - The last record of a ping alarming, and an alarm two records before
        the end, with a random extra synchronizer cycle on each event
        channel. PING_DONE must never be set while an alarm of the same
        ping is missing from IRQ_STATUS.
-   * - ``alarm_wall``
-     - A wall closing on forward beams after a clear, classed as the
-       bottom while the gate is open. With classes 3 and 4 selected it
-       must alarm, and with class 3 alone only where the model classes it
-       an obstacle.
    * - ``alarm_resets``
      - ``rst_n`` alone and ``hresetn`` alone in each cycle of an alarm's
        handshake, and against PING_DONE. No alarm may be created or
@@ -203,8 +203,14 @@ the model has named an accepted record as alarming. Four runs are added:
        value. After ``hresetn`` ALARM reads its reset value and the core
        keeps alarming with the set it holds.
 
-These runs have not been run yet, so their times are not given. All
-thirteen must fit the sign-off budget of 40 s.
+In the simulator, ``alarm_order`` also binds ``tb/synchronizer_jitter.sv``,
+which holds a synchronizer's output for one more cycle at random by forcing
+signals inside the design. The sign-off runs the bench in Verilator on the
+RTL and on netlists that have no such hierarchy, so its ``alarm_order``
+runs without the jitter, and a fault that shows only with a late
+synchronizer (the request term dropped from PING_DONE's block) passes
+there. The twelve runs took 24.9 s in Verilator against the budget of
+40 s, and the new ones 4.0, 1.5 and 5.5 s.
 
 Not checked
 ~~~~~~~~~~~
