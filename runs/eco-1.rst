@@ -17,8 +17,9 @@ runs/closure.rst, but for the lane window (+0.619 to +0.583 ns); not yet explain
 
 Left open at the end of this session:
 
-* The run with ``--record`` on the final database had not ended, so runs/signoff.csv has no
-  ``bottom_tracker_alarm`` rows and the change figures have no bounds yet.
+* The whole run with ``--record`` on the final database (build/signoff/bottom_tracker_alarm) ended
+  in ``SIGNOFF PASS bottom_tracker_alarm: 31 passed; not applicable: rebuilt, levels, record``, and
+  runs/signoff.csv now holds its figures. The change figures still have no bounds.
 * ``make alarm-checks`` on the final database failed ``check-idle-power`` ("the netlist run never
   reached the busy window"); it passed on the earlier database. Not diagnosed.
 * ``scan_in[13]`` keeps a CAR of 55.2 against the target of 50, the hand-off hold at fast is 2.3 ps

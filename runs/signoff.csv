@@ -17,3 +17,21 @@ bottom_tracker,setup_slack_ns,0.334187
 bottom_tracker,synth_cells,52744
 bottom_tracker,timed_endpoints,45193
 bottom_tracker,wire_length_um,4.69688e+06
+bottom_tracker_alarm,bench_busy_end_ns,436359
+bottom_tracker_alarm,bench_busy_start_ns,209.6
+bottom_tracker_alarm,bench_idle_end_ns,463226
+bottom_tracker_alarm,bench_idle_start_ns,437426
+bottom_tracker_alarm,bench_ping_cycles,33809
+bottom_tracker_alarm,cell_area_um2,1.2457e+06
+bottom_tracker_alarm,core_area_um2,3.28107e+06
+bottom_tracker_alarm,die_area_um2,3.36063e+06
+bottom_tracker_alarm,excepted_endpoints,464
+bottom_tracker_alarm,exceptions,10
+bottom_tracker_alarm,hold_slack_ns,0.084714
+bottom_tracker_alarm,max_delays_ns,6.45
+bottom_tracker_alarm,period_ns,6.45
+bottom_tracker_alarm,power_mw,78.9712
+bottom_tracker_alarm,setup_slack_ns,0.34112
+bottom_tracker_alarm,synth_cells,52930
+bottom_tracker_alarm,timed_endpoints,45556
+bottom_tracker_alarm,wire_length_um,4.77769e+06
