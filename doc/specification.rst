@@ -674,32 +674,39 @@ Change figures
 
 The frozen check of the sign-off counts what the ECO changed against
 release 1.0's routed database. The ECO configuration holds each figure to
-a bound derived from the planned estimate.
+a bound derived from the planned estimate. The factors in the bounds were
+chosen after the first whole sign-off run of the ECO database had measured
+the figures (the ``bottom_tracker_alarm`` run recorded in
+``runs/signoff.csv``), so they are margins on the plan, not a prediction
+made before the run.
 
 ================= ================================== ================= ==========
 Figure            Planned estimate                   Bound             Measured
 ================= ================================== ================= ==========
-``cells_added``   224 to 274 new cells, before the   (bound pending)
+``cells_added``   224 to 274 new cells, before the   550               474
                   rewritten cones and repair
-``cells_removed`` not estimated                      (bound pending)
-``cells_moved``   6                                  (bound pending)
-``nets_rerouted`` not estimated                      (bound pending)
+``cells_removed`` not estimated                      200               54
+``cells_moved``   6                                  75                34
+``nets_rerouted`` not estimated                      2,200             1,409
 ================= ================================== ================= ==========
 
-The measured column is empty until the first ECO run.
-
 * ``cells_added``. The new logic is about 74 flops and 150 to 200 logic
-  cells. The ECO copies the whole fan-in cone of each changed register
-  from the new netlist, so the bound adds the rewritten cones of the
-  read-data mux, the IRQ status and the settings copy to that figure, and
-  the buffers that the timing repair inserts.
-* ``cells_removed``. The old cones of the same registers are removed, so
-  the bound is the size of those cones in release 1.0's netlist, with the
-  buffers that the repair takes out.
-* ``cells_moved``. Six input cells are moved to their pins, so the bound
-  is six and whatever legalizing the new cells among the placed ones
-  shifts.
+  cells, 274 cells at most. The ECO copies the whole fan-in cone of each
+  changed register from the new netlist, and the timing repair inserts
+  buffers, so the bound allows twice the plan's upper figure, 550. Of the
+  474 measured, the ECO stage created 376 (73 flops, one clock gate and
+  302 logic cells, the rewritten cones included) and 13 clock leaf
+  buffers, and the repair the rest.
+* ``cells_removed``. The old cones of the same registers are removed, with
+  the buffers that the repair takes out. Those cones are smaller than the
+  new logic that replaces them, so the bound is the plan's upper figure
+  for the new logic cells, 200.
+* ``cells_moved``. Six input cells are moved to their pins, and
+  legalizing the new cells among the placed ones shifts others. The bound
+  allows one shifted cell for every four new cells of the plan (69) on top
+  of the six, 75.
 * ``nets_rerouted``. Every net of an added, removed or moved cell is
-  rerouted, so the bound counts the nets of the new and rewritten cones
-  and of the repair's buffers, the six pin nets with the nets that the
-  moved cells drive, and the clock and scan connections of the new flops.
+  rerouted: the nets of the new and rewritten cones and of the repair's
+  buffers, the six pin nets with the nets that the moved cells drive, and
+  the clock and scan connections of the new flops. The bound allows four
+  nets for each cell of the ``cells_added`` bound, 2,200.

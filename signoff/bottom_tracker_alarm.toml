@@ -147,18 +147,23 @@ reason = "every access is a word access, and a sequential transfer is served lik
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
 
-# Size of the change against release 1.0, recorded without bounds
+# Size of the change against release 1.0, each bound derived from the
+# planned estimate (Specification, ECO 1, Change figures)
 [[goal]]
 figure = "cells_added"
+max = 550
 
 [[goal]]
 figure = "cells_removed"
+max = 200
 
 [[goal]]
 figure = "cells_moved"
+max = 75
 
 [[goal]]
 figure = "nets_rerouted"
+max = 2200
 
 # Faults of the own checks on the ECO database
 [[fault]]
