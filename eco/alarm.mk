@@ -10,7 +10,8 @@ ALARM_RTL := $(addprefix $(ALARM_SRC)/,$(RTL))
 # The simulator's runs also bind in a random extra synchronizer cycle for
 # alarm_order. It reaches inside the design, so the sign-off's bench list in
 # eco/design.json leaves it out.
-ALARM_BENCH := $(addprefix $(ALARM_SRC)/,$(BENCH)) $(ALARM_SRC)/tb/synchronizer_jitter.sv
+ALARM_CHECK_BENCH := $(addprefix $(ALARM_SRC)/,$(BENCH))
+ALARM_BENCH := $(ALARM_CHECK_BENCH) $(ALARM_SRC)/tb/synchronizer_jitter.sv
 ALARM_SIM_TESTS ?= $(SIM_TESTS) alarm alarm_order alarm_resets
 ALARM_SYNTH_DIR := $(ALARM_DIR)/synth
 ALARM_NETLIST := $(ALARM_SYNTH_DIR)/$(TOP).v

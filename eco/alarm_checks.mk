@@ -22,9 +22,11 @@ endef
 
 # Own checks
 # The ECO database has no placed DEF of its own, so the floorplan check
-# reads the routed one.
+# reads the routed one. The checks' netlist runs take the bench without the
+# synchronizer jitter, which reaches into the RTL's hierarchy that the flat
+# netlist does not have (with it, the netlist run does not compile).
 alarm_check_vars := LAYOUT_DIR=$(ALARM_DIR) CHECK_DIR=$(ALARM_CHECK_DIR) FLOORPLAN_DEF=$(ALARM_DIR)/final.def \
-  RTL="$(ALARM_RTL)" BENCH="$(ALARM_BENCH)"
+  RTL="$(ALARM_RTL)" BENCH="$(ALARM_CHECK_BENCH)"
 ALARM_CHECKS := $(addprefix alarm-,$(CHECKS))
 .PHONY: alarm-checks $(ALARM_CHECKS) alarm-check-route
 
