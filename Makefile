@@ -172,12 +172,25 @@ RELEASE_SIGNOFF_JOBS ?= 7
 ALARM_SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
 ALARM_SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
+
+# Release 1.0 rebuilt byte for byte: the routed DEF against the checksum of
+# route-8's, the layout that release 1.0 signed off
+RELEASE_DEF ?= $(LAYOUT_DIR)/final.def
+.PHONY: check-release-def
+check-release-def:
+	@test -s $(RELEASE_DEF) || { echo "$@: FAIL (missing $(RELEASE_DEF))"; exit 1; }
+	@expected=$$(awk '{ print $$1 }' runs/route-8.def.sha256); \
+	actual=$$(sha256sum $(RELEASE_DEF) | awk '{ print $$1 }'); \
+	test -n "$$expected" -a "$$actual" = "$$expected" \
+		|| { echo "$@: FAIL ($(RELEASE_DEF) is $$actual, route-8's is '$$expected')"; exit 1; }; \
+	echo "$@: PASS ($(RELEASE_DEF) equals route-8's DEF, sha256 $$actual)"
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
 .PHONY: signoff
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR) $(ALARM_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) layout
+	$(MAKE) check-release-def
 	$(MAKE) checks
 	$(MAKE) handoff
 	$(MAKE) alarm
