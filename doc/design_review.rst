@@ -162,8 +162,9 @@ The plan of ECO 1 (Specification, ECO 1) was reviewed the same way
 against the requirements and the released Interface specification and
 RTL. The review followed a normal ping with obstacles on both sides of the
 alarm range, put each reset and handshake in each cycle, and recomputed the
-budgets of the changed paths. Until the ECO's runs exist, the last column
-names the run that is planned.
+budgets of the changed paths. The last column names the test or run that
+covers each finding; the runs are recorded in runs/eco-1.rst and
+runs/release-1.1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,13 @@ names the run that is planned.
        output name would overwrite its files.
      - Minor
      - The ECO stage is ``make alarm`` and writes into ``build/alarm/``.
-     - ``make signoff``: release 1.0's routed database rebuilt byte for
-       byte, and the ECO writing only ``build/alarm/`` (planned)
+     - ``make signoff``: its ``check-release-def`` step compares release
+       1.0's rebuilt routed DEF with route-8's checksum, and passed in the
+       run of release 1.1; the same comparison passed again after the ECO
+       stage and both sign-off runs, so ``make alarm`` left release 1.0's
+       database as it was. After the run, no file outside
+       ``build/alarm/`` and the sign-off's own ``build/signoff/`` was newer
+       than the ECO's first output (its patched sources)
    * - E4
      - The alarm arrives while the ping's later records are not yet
        written. The host's buffer still holds the previous ping's records

@@ -51,6 +51,63 @@ place, time and route the block. ``make handoff`` also runs ``make handoff-check
 hand-off views against each other in sessions of their own (see Timing
 models and Constraints below).
 
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is release 1.0 with ECO 1 (Specification, ECO 1). ``make
+alarm-handoff`` writes the same set of views from the ECO database
+(``build/alarm``) into ``build/alarm/handoff``, through the release's own
+hand-off rules, with the same checks: timing models against the block,
+stand-alone constraints against the project's, parasitics against the
+ECO's sign-off run, the power report and the antenna report. The chip takes
+the views of one release as a whole; no view of release 1.0 may be mixed
+with one of release 1.1.
+
+For the chip's floorplan nothing changes. ``make alarm-lef-check``
+compares the ECO's LEF abstract with release 1.0's: the same size, and all
+385 pins equal in direction, use and shapes (``make signoff`` of de31de9).
+The ports, the record format and the supply straps are those of release
+1.0.
+
+What changes for the chip:
+
+* Timing models. Setup and hold at the ports are those of the new
+  database; the models are again within 0.1 ps of the block, optimistic
+  at worst. The sign-off's ``hclk`` arrival figure at slow rises from
+  0.980 to 1.050 ns with the ECO's new clock leaves (Clocks, resets and
+  modes gives release 1.0's insertion delays), and the
+  hand-off timer reads +0.232 ns of setup at slow and +0.062 ns of hold at
+  fast with the kit's Liberty.
+* Constraints. The stand-alone constraints time hold at fast 2.3 ps below
+  the project's constraints (pessimistic), because they keep the
+  reference registers that the slow corner chooses; release 1.0 had no
+  such difference. This stands in signoff/pending.
+* Power. The sustained workload takes 85.455 mW of standard-cell power at
+  the typical corner (85.326 mW in release 1.0), and idle 1.451 mW, 1.70%
+  (1.57%).
+* Antennas. The first cell of six inputs now sits at its pin, so the
+  block-side ratios of those inputs fall as follows (hand-off antenna
+  reports of the two releases, ``make alarm-antenna``):
+
+  =============== =========== =========== ==================
+  Pin             Release 1.0 Release 1.1 First cell in 1.1
+  =============== =========== =========== ==================
+  ``scan_mode``   195.72      2.62        ``sg13g2_buf_16``
+  ``scan_in[12]`` 166.16      14.25       ``sg13g2_buf_16``
+  ``scan_in[13]`` 194.39      55.17       ``sg13g2_buf_16``
+  ``scan_in[14]`` 141.80      31.30       ``sg13g2_buf_16``
+  ``hresetn``     130.98      1.00        ``sg13g2_buf_16``
+  ``rst_n``       114.73      2.69        ``sg13g2_buf_16``
+  =============== =========== =========== ==================
+
+  Every other input of release 1.1 is at or below 50 (195 inputs with a
+  figure).
+  ``scan_in[13]`` stays above the target of 50, since its pin lies over
+  the seabed macro and the buffer sits at the nearest row 130 um away.
+  With 55.17 of the kit's 200 used, the chip's own wire has about 72% of
+  the limit left, so no diode at that pin is expected; the chip's repair
+  still decides.
+
 Parasitics
 ----------
 

@@ -605,23 +605,28 @@ when both come from the last record and their synchronizers resolve one
 Planned sizes
 ~~~~~~~~~~~~~
 
-These are estimates, to be replaced by the figures that the first ECO run
-measures.
+These were estimates before the ECO. The measured column is from the
+``make signoff`` run of release 1.1 (runs/eco-1.rst).
 
-================================ ==================================================
-Item                             Planned
-================================ ==================================================
-New flops                        about 74: 60 for the setting (register, copy,
-                                 pending and active set), 7 for the alarm channel,
-                                 4 for the flag, 2 for status and enable, 1 for
-                                 the occurrence
-New logic cells                  150 to 200
-Cell area                        about 6,000 um2
-Placed utilization               +0.2 points (64.2% to about 64.4%)
-``hclk`` chain                   240 to about 272 flops
-Longest ``clk`` chain            at most about 720 flops
-Flops behind clock gates         above 99.4%
-================================ ==================================================
+================================ =============================== ==========================
+Item                             Planned                         Measured
+================================ =============================== ==========================
+New flops                        about 74: 60 for the setting    73
+                                 (register, copy, pending and
+                                 active set), 7 for the alarm
+                                 channel, 4 for the flag, 2 for
+                                 status and enable, 1 for the
+                                 occurrence
+New logic cells                  150 to 200                      302 in the new cones, one
+                                                                 clock gate, 13 clock leaf
+                                                                 buffers, 85 from repair
+Cell area                        about 6,000 um2                 8,254 um2
+Placed utilization               +0.2 points (64.2% to about     +0.2 points on the routed
+                                 64.4%)                          DEF (66.5% to 66.7%)
+``hclk`` chain                   240 to about 272 flops          275
+Longest ``clk`` chain            at most about 720 flops         707
+Flops behind clock gates         above 99.4%                     99.44%
+================================ =============================== ==========================
 
 Every new flop is a scan flop. About nine of them run free, as the
 handshake flops of the other channels do. Release 1.0 has about 50 free
@@ -636,10 +641,15 @@ of the six entries, in the push cycle of the output stage, from the
 picker's registers into the skid entries and the output register. At the
 slow corner 6.45 ns less 0.19 ns of uncertainty, about 0.6 ns of clock to
 output, 0.33 ns of scan flop setup and 0.05 ns of clock derate leaves about
-5.3 ns. We estimate the compare at 3 to 4 ns. It has not been timed yet.
-The +1.625 ns of the output stage's class in the closure record (Timing
-closure by path class) is the skid count path into the skid entries, not
-this one.
+5.3 ns. We estimated the compare at 3 to 4 ns. The +1.625 ns of the
+output stage's class in the closure record (Timing closure by path class)
+is the skid count path into the skid entries, not this one.
+
+Measured on the ECO database (sign-off of release 1.1, runs/eco-1.rst):
+the worst path of the compare, from ``u_picker.record_entry[3][1]`` into
+``u_output.output_alarm``, has +0.419 ns of setup slack at slow, so the
+compare takes about 4.9 ns of the 5.3 ns, 0.9 ns above the estimate's
+upper end. It is now the output stage's worst path.
 
 Input buffers at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

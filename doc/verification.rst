@@ -260,3 +260,13 @@ The sequencer's slot register   The slot register is zero whenever the sequencer
 held at zero in bit 6 while     held value is the same.
 idle
 =============================== ==================================================================
+
+On the patched RTL of release 1.1, with its twelve runs, the sign-off
+command's run in ``make signoff`` of de31de9 (runs/release-1.1.rst)
+reached 100.0% of lines and 99.5% of branches, and caught 29 of 30
+mutants over all modules and 17 of 20 in control logic. The four survivors
+are the four of the table above, in the peak writer, the sequencer, the
+SRAM wrapper and the seabed store; none lies in a unit that ECO 1 changes
+(host registers, settings crossing, record output, event crossing), so no
+survivor called for a new test there. Release 1.0's run in the same
+``make signoff`` gave the same mutant figures.

@@ -25,6 +25,7 @@ route-6      uncommitted  global routing     n/a      n/a       n/a       2     
 route-7      uncommitted  detailed routing   +0.308   0         +0.084    1          0     1,231,245
 route-8      a5fb639      detailed routing   +0.356   0         +0.069    1          0     1,237,445
 route-9      uncommitted  detailed routing   +0.204   0         +0.048    3          0     1,263,744
+eco-1        de31de9      ECO, routed        +0.429   0         +0.072    19         0     1,245,698
 ============ ============ ================== ======== ========= ========= ========== ===== ===========
 
 Overflow is that of the first global route, in tracks over the adjusted
@@ -41,3 +42,9 @@ sign-off command compares against (its ``record`` check), and
 ``closure.rst`` the worst slack of each path class in that run, sorted by
 ``closure_classes.py`` from the run's endpoint table.
 ``release-1.0.rst`` records the two runs of release 1.0.
+
+``eco-1`` is ECO 1's stage (``make alarm``) on route-8's routed database:
+its slack and hold are the stage's own timer on extracted nominal
+parasitics, its overflow that of its incremental global route (11 tracks
+after its repair), and its cell area the sign-off's. ``eco-1.rst`` records
+it, and ``release-1.1.rst`` the two runs of release 1.1.
