@@ -150,16 +150,16 @@ Antennas of the six inputs
 ``make alarm-antenna``, from the hand-off antenna reports of the two
 databases (block-side metal in um2 and cumulative area ratio):
 
-=============== ============ =========== ======== ======= ==================
+=============== ============ =========== ========= ======= ==================
 Pin             1.0 metal    1.0 CAR     1.1 metal 1.1 CAR 1.1 first cell
-=============== ============ =========== ======== ======= ==================
-``scan_mode``   42.905       195.72      0.962    2.62    ``sg13g2_buf_16``
-``scan_in[12]`` 15.266       166.16      16.994   14.25   ``sg13g2_buf_16``
-``scan_in[13]`` 41.721       194.39      84.441   55.17   ``sg13g2_buf_16``
-``scan_in[14]`` 43.432       141.80      44.056   31.30   ``sg13g2_buf_16``
-``hresetn``     25.487       130.98      4.390    1.00    ``sg13g2_buf_16``
-``rst_n``       26.599       114.73      1.058    2.69    ``sg13g2_buf_16``
-=============== ============ =========== ======== ======= ==================
+=============== ============ =========== ========= ======= ==================
+``scan_mode``   42.905       195.72      0.962     2.62    ``sg13g2_buf_16``
+``scan_in[12]`` 15.266       166.16      16.994    14.25   ``sg13g2_buf_16``
+``scan_in[13]`` 41.721       194.39      84.441    55.17   ``sg13g2_buf_16``
+``scan_in[14]`` 43.432       141.80      44.056    31.30   ``sg13g2_buf_16``
+``hresetn``     25.487       130.98      4.390     1.00    ``sg13g2_buf_16``
+``rst_n``       26.599       114.73      1.058     2.69    ``sg13g2_buf_16``
+=============== ============ =========== ========= ======= ==================
 
 Of the ECO's 195 inputs with a figure, one is above the target of 50:
 ``scan_in[13]``, whose pin lies over the seabed macro, so that the nearest
