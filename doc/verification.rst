@@ -270,3 +270,13 @@ SRAM wrapper and the seabed store; none lies in a unit that ECO 1 changes
 (host registers, settings crossing, record output, event crossing), so no
 survivor called for a new test there. Release 1.0's run in the same
 ``make signoff`` gave the same mutant figures.
+
+Another draw of mutants was tried once, on release 1.0's configuration:
+``signoff run signoff/bottom_tracker.toml --only mutants --seed 2`` stopped
+before any mutant, because with no mutant on, the ``settings`` run failed
+on the RTL as the mutant step reads it (``VOTE reads 00030004, expected
+00030804``, bit 11 lost, at 563.7 ns). ``--only bench --seed 2`` passed all
+13 items, and the default draw passes, so the design as the simulator and
+the sign-off's bench read it does not show the miss. Why the second draw's
+copy differs was not found out; that draw's mutants stay unrun, and this
+stands as a listed weakness.
