@@ -49,8 +49,8 @@ the comparisons.
 parentheses; the log gives the figures on lines of their own.) The
 typical and fast parasitics compared equal as well. Release 1.0's
 figures equal those of its own release record (runs/release-1.0.rst), and
-both record checks found their 20 figures equal to runs/signoff.csv, so
-the file was not written again. The ECO database equals, byte for byte,
+both record checks found their 20 figures within 2% of
+runs/signoff.csv; the clone's copy of that file was left unchanged. The ECO database equals, byte for byte,
 the one that the working build had made before (``final.def`` and
 ``final.v``).
 
@@ -89,7 +89,8 @@ all twelve faults of the configuration, the idle-power fault included.
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS bottom_tracker_alarm: 32 passed; not applicable: rebuilt, levels
 
-Its figures equal those of the ``make signoff`` run. The faults it planted
+Its 104 figures equal those of the ``make signoff`` run, but for the
+rtl check's simulation time (27.21 s against 27.23 s). The faults it planted
 and the message each produced: clock gates replaced by buffers (gated
 flops below 95%), a test enable on a tie cell, a control flop without
 reset, a chain's order changed against the record, a slice register moved
