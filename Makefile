@@ -139,6 +139,9 @@ FORCE:
 include eco/alarm.mk
 include eco/alarm_checks.mk
 
+# Release 2.0, the 170 MHz grade
+include grade/grade.mk
+
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
 check-route:

@@ -13,10 +13,17 @@ if {$mode ni {func shift merged}} {
 }
 
 # Core clock
+# The functional period is 6.45 ns, or a grade's, which its own constraints
+# set in ::func_core_period before they read this file.
+if {[info exists ::func_core_period]} {
+    set func_core_period $::func_core_period
+} else {
+    set func_core_period 6.45
+}
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 6.45
+    set core_period $func_core_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.19 [get_clocks clk]
@@ -125,7 +132,7 @@ set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[15]}]
 # synchronizer or at data that a synchronized request qualifies, and that data is
 # captured two core cycles after the request at the earliest. So we bound each path
 # by one core period from flop to flop and leave hold unchecked.
-set crossing_bound 6.45
+set crossing_bound $func_core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The same bound from the fabric side into the core.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

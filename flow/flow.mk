@@ -6,11 +6,13 @@ LAYOUT_CPUS ?= 0-7
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC)
 LAYOUT_OUTLINE ?= flow/outline.tcl
+LAYOUT_SETTINGS ?=
 KLAYOUT ?= klayout
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) OUTLINE_FILE=$(LAYOUT_OUTLINE)
-layout_common = flow/setup.tcl flow/checks.tcl flow/geometry.tcl
+  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) OUTLINE_FILE=$(LAYOUT_OUTLINE) \
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+layout_common = flow/setup.tcl flow/checks.tcl flow/geometry.tcl $(LAYOUT_SETTINGS)
 
 # Each stage reads the database of the one before. The threads of a stage
 # are pinned to LAYOUT_CPUS, so that runs beside it keep their own cores.

@@ -4,6 +4,19 @@ set_thread_count $::env(LAYOUT_THREADS)
 source [file join [file dirname [info script]] checks.tcl]
 
 set layout_dir $::env(LAYOUT_DIR)
+
+# Settings of a grade
+# A grade's settings file may define procs named hook_STEP, which the stages
+# call at their steps. The release's layout has none.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
+proc run_hook {step args} {
+  if {[info procs ::hook_$step] ne ""} {
+    ::hook_$step {*}$args
+  }
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
@@ -93,9 +106,9 @@ proc write_layout_def {path} {
 }
 
 # The merged mode is the functional one with scan_en left free, so that
-# the layout repairs the shift paths too.
-proc read_constraints {} {
-  set ::sdc_mode merged
+# the layout repairs the shift paths too. Reports may read another mode.
+proc read_constraints {{mode merged}} {
+  set ::sdc_mode $mode
   watch_constraint_queries
   set ::unmatched_queries {}
   read_sdc $::env(SDC_FILE)

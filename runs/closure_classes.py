@@ -2,11 +2,14 @@
 """Worst slack of each path class in a whole sign-off run.
 
 usage: closure_classes.py TIMING_DIR
+       closure_classes.py --table TABLE
 
 TIMING_DIR is the sign-off run's timing folder (OUT/timing). Each class
 prints its worst endpoint line from the run's sta.tsv, for the closure
-record in runs/closure.rst. An unparsed slack line, or a class with no
-endpoint, fails.
+record in runs/closure.rst. TABLE is one such endpoint table of the
+functional mode, as flow/path_classes.tcl writes it for a layout stage;
+its setup classes are printed, and its hold classes where it has hold
+lines. An unparsed slack line, or a class with no endpoint, fails.
 """
 import os
 import re
@@ -81,14 +84,8 @@ def is_port(pin):
     return "/" not in pin
 
 
-def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: closure_classes.py TIMING_DIR")
-    timing = sys.argv[1]
-
-    clocks, slacks = read_run(os.path.join(timing, "func", "slow_1p08V_125C", "sta.tsv"))
+def setup_classes(clocks, slacks):
     setup = [row for row in slacks if row[0] == "max" and row[1] in ("setup", "output setup")]
-    print("func, slow, setup")
     internal = [row for row in setup if not row[2] and not is_port(row[5]) and not row[4].endswith("/GATE")]
     same_clock = [row for row in internal if not row[4].endswith("/SCD") and clock_of(clocks, row[4]) == clock_of(clocks, row[5])]
     for label, test in SETUP_CLASSES:
@@ -102,15 +99,37 @@ def main():
     worst([row for row in setup if row[5].startswith("scan_") or row[4].startswith("scan_")], "scan ports")
     worst([row for row in slacks if row[0] == "max" and row[1] == "recovery"], "reset recovery")
 
+
+def hold_classes(slacks):
+    hold = [row for row in slacks if row[0] == "min" and row[1] in ("hold", "output hold")]
+    for label, test in HOLD_CLASSES:
+        worst([row for row in hold if test(row[5], row[4])], label)
+    worst([row for row in hold if is_port(row[5]) and not row[5].startswith("scan_")], "input ports")
+    worst([row for row in hold if row[2] and not row[4].startswith("scan_")], "output ports")
+    worst(hold, "all")
+
+
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--table":
+        clocks, slacks = read_run(sys.argv[2])
+        print("func, slow, setup")
+        setup_classes(clocks, slacks)
+        if any(row[0] == "min" for row in slacks):
+            print("func, fast, hold")
+            hold_classes(slacks)
+        return
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: closure_classes.py TIMING_DIR | --table TABLE")
+    timing = sys.argv[1]
+
+    clocks, slacks = read_run(os.path.join(timing, "func", "slow_1p08V_125C", "sta.tsv"))
+    print("func, slow, setup")
+    setup_classes(clocks, slacks)
+
     for corner in ("fast_1p32V_m40C", "slow_1p08V_125C"):
         clocks, slacks = read_run(os.path.join(timing, "func", corner, "sta.tsv"))
-        hold = [row for row in slacks if row[0] == "min" and row[1] in ("hold", "output hold")]
         print(f"func, {corner}, hold")
-        for label, test in HOLD_CLASSES:
-            worst([row for row in hold if test(row[5], row[4])], label)
-        worst([row for row in hold if is_port(row[5]) and not row[5].startswith("scan_")], "input ports")
-        worst([row for row in hold if row[2] and not row[4].startswith("scan_")], "output ports")
-        worst(hold, "all")
+        hold_classes(slacks)
 
     for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
         clocks, slacks = read_run(os.path.join(timing, "shift", corner, "sta.tsv"))

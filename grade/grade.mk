@@ -1,0 +1,59 @@
+# Release 2.0, the 170 MHz grade of release 1.1
+# The grade's RTL is release 1.1's (the released sources with ECO 1's patch)
+# with the grade's retiming patch on top, applied to a copy under
+# $(GRADE_SRC). Its bench and model are release 1.1's. The layout is a new
+# one, by the release's flow scripts with the grade's settings.
+
+GRADE_DIR := $(BUILD)/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch $(wildcard grade/rtl.patch)
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL))
+GRADE_CHECK_BENCH := $(addprefix $(GRADE_SRC)/,$(BENCH))
+GRADE_BENCH := $(GRADE_CHECK_BENCH) $(GRADE_SRC)/tb/synchronizer_jitter.sv
+GRADE_SDC := constraints/$(TOP)_170.sdc
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_LAYOUT_DIR := $(GRADE_DIR)/layout
+GRADE_SETTINGS := grade/layout.tcl
+
+# Patched sources
+$(GRADE_SRC)/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL) $(BENCH) $(GRADE_PATCHES),)
+
+$(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha256
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb
+	cp -r rtl model tb $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+		patch -s -p1 -d $(GRADE_SRC) < $$patch || { echo "grade: FAIL ($$patch does not apply)"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: grade-sources grade-sim grade-synth grade-layout grade
+grade-sources: $(GRADE_SRC)/patched
+
+# Simulation and synthesis of the grade's sources
+grade-sim: $(GRADE_SRC)/patched
+	$(MAKE) --no-print-directory sim RTL="$(GRADE_RTL)" BENCH="$(GRADE_BENCH)" \
+		SIM_DIR=$(GRADE_DIR)/sim SIM_TESTS="$(ALARM_SIM_TESTS)"
+
+grade-synth: $(GRADE_SRC)/patched
+	$(MAKE) --no-print-directory synth RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) SDC=$(GRADE_SDC)
+
+# Layout of the grade's netlist
+grade_layout_vars := LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_NETLIST) \
+  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_SETTINGS)
+
+grade-layout:
+	$(MAKE) --no-print-directory layout $(grade_layout_vars)
+
+grade: grade-synth
+	$(MAKE) --no-print-directory grade-layout
+
+# Trial: release 1.1's RTL synthesized at the grade's period and placed
+# with the release's settings, to read the worst paths by class
+GRADE_TRIAL_DIR := $(GRADE_DIR)/trial
+.PHONY: grade-trial
+grade-trial: $(ALARM_SRC)/patched
+	$(MAKE) --no-print-directory synth RTL="$(ALARM_RTL)" SYNTH_DIR=$(GRADE_TRIAL_DIR)/synth SDC=$(GRADE_SDC)
+	$(MAKE) --no-print-directory place LAYOUT_DIR=$(GRADE_TRIAL_DIR)/layout \
+		LAYOUT_NETLIST=$(GRADE_TRIAL_DIR)/synth/$(TOP).v LAYOUT_SDC=$(GRADE_SDC)

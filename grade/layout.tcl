@@ -1,0 +1,1 @@
+# Layout settings of the 170 MHz grade
