@@ -57,3 +57,11 @@ grade-trial: $(ALARM_SRC)/patched
 	$(MAKE) --no-print-directory synth RTL="$(ALARM_RTL)" SYNTH_DIR=$(GRADE_TRIAL_DIR)/synth SDC=$(GRADE_SDC)
 	$(MAKE) --no-print-directory place LAYOUT_DIR=$(GRADE_TRIAL_DIR)/layout \
 		LAYOUT_NETLIST=$(GRADE_TRIAL_DIR)/synth/$(TOP).v LAYOUT_SDC=$(GRADE_SDC)
+
+# Equivalence: the grade's RTL against its netlist, and that against the
+# layout's last netlist (GRADE_EQ_NETLIST, the routed one by default)
+GRADE_EQ_NETLIST ?= $(GRADE_LAYOUT_DIR)/final.v
+.PHONY: grade-equivalence
+grade-equivalence: $(GRADE_SRC)/patched
+	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+		NETLIST=$(GRADE_EQ_NETLIST) EQ_DIR=$(GRADE_DIR)/equivalence
