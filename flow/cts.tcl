@@ -32,6 +32,7 @@ foreach clock {clk hclk} {
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name ${clock}_root_buffer -net_name ${clock}_root_net
   }
 }
+run_hook after_clock_tree
 
 # Port budgets from the mean arrival
 # With the tree built, the constraints are read again so that each port

@@ -23,6 +23,7 @@ foreach net [tree_nets] {
 # Every port that switches meets a buffer of its own, which later repairs
 # keep. scan_mode is held by case analysis and gets none.
 buffer_ports -inputs -outputs
+run_hook after_port_buffers
 
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement

@@ -140,6 +140,8 @@ foreach {upper lower lower_top} [list 0 1 $north_lower_top 2 3 $south_lower_top]
     -location [list $seabed_x [expr {$lower_top + $channel}]] -orientation R0 -exact
 }
 
+run_hook after_macro_placement $macros
+
 if {$seabed_x < $column_x + $peak_width + 60.0} {
   error "the seabed pairs leave no corridor beside the peak-list column"
 }

@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 # spreads the rest around them. The chains are stitched on this placement.
 set_routing_capacity placement
 global_placement -timing_driven -routability_driven -density 0.65
+run_hook after_global_placement
 
 estimate_parasitics -placement
 report_worst_slack -max
