@@ -271,12 +271,82 @@ SRAM wrapper and the seabed store; none lies in a unit that ECO 1 changes
 survivor called for a new test there. Release 1.0's run in the same
 ``make signoff`` gave the same mutant figures.
 
-Another draw of mutants was tried once, on release 1.0's configuration:
-``signoff run signoff/bottom_tracker.toml --only mutants --seed 2`` stopped
-before any mutant, because with no mutant on, the ``settings`` run failed
-on the RTL as the mutant step reads it (``VOTE reads 00030004, expected
-00030804``, bit 11 lost, at 563.7 ns). ``--only bench --seed 2`` passed all
-13 items, and the default draw passes, so the design as the simulator and
-the sign-off's bench read it does not show the miss. Why the second draw's
-copy differs was not found out; that draw's mutants stay unrun, and this
-stands as a listed weakness.
+Second draw of mutants
+~~~~~~~~~~~~~~~~~~~~~~
+
+Another draw, ``signoff run signoff/bottom_tracker.toml --only mutants
+--seed 2`` (sign-off 1.6d, on d496149), stops before any mutant, because
+with no mutant on, the ``settings`` run fails on the mutant step's copy of
+the RTL::
+
+   BENCH FAIL at 563.710 ns: VOTE reads 00030004, expected 00030804
+
+The option ``--seed`` changes only the draw. The bench's own seed stays at
+1 (the run is named ``test=settings,seed=1``), and the step builds the
+bench with the same Verilator options and plusargs as the sign-off's bench
+group. The two builds differ only in the design. The step uses a flat copy
+of the RTL as Yosys reads it, in which every drawn mutant sits behind a
+select that is off in this run.
+
+The second draw contains a lost reset of TOL_SLOPE in the host registers.
+For it the copy takes that register's reset from a new net,
+``hresetn | select[10]``, instead of from ``hresetn``, and the net is
+there whether the mutant is on or not. The bench drives ``hresetn`` low at
+time zero, over its declared start value of 1, and releases it at
+123.71 ns with no edge in between. Verilator sees that fall on ``hresetn``
+itself, so TOL_BASE and VOTE_MIN, which share the register's clock, take
+their reset values. The new net starts at 0 in Verilator, and its first
+computed value already has ``hresetn`` low, so it never falls. The
+VOTE clock gate stays closed during the reset, so no clock edge applies
+the reset either, and TOL_SLOPE keeps Verilator's start value of 0. Bit 11
+of VOTE is bit 3 of TOL_SLOPE's reset value of 8. A copy of the bench with
+a probe on the net shows it::
+
+   PROBE 0.500 hresetn 0 reset_net 0 tol_slope 00 tol_base 04
+   PROBE 123.710 hresetn -> 1
+
+A small case of the same form behaves alike in Verilator 5.046. A flop
+whose reset is ``rst_n | select[10]``, with the select taken from a
+plusarg, misses a fall of ``rst_n`` at time zero, and is reset when the
+fall comes at 1 ns or when the OR's other input is a constant.
+
+The copy was rebuilt from the step's own command file and run with no
+mutant on, changing one thing at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - ``settings`` run on the second draw's copy
+     - Result
+   * - Built as the mutant step builds it
+     - Fails at 563.710 ns, as above
+   * - Same build, every variable starting at 1 (``+verilator+rand+reset+1``)
+     - Passes
+   * - The register's reset taken from ``hresetn`` again (one line of the copy)
+     - Passes
+   * - The project's simulator, four states
+     - Passes, and fails with the mutant on (VOTE reads ``0003xx04``)
+   * - Bench that raises ``hresetn`` at 1 ns with ``rst_n`` and lowers it at
+       the next ``hclk`` falling edge
+     - All nine runs pass, and the mutant on fails at 583.710 ns
+
+The other eight runs pass on the copy as built. Only the ``settings`` run
+reads VOTE's reset value after the first reset, and the ``resets`` run
+reads it only after later falls of ``hresetn``. The default draw
+passes because its lost resets all lie on the core reset. The bench raises
+``rst_n`` at 1 ns and lowers it again at each run's own reset, so every net
+derived from it has a real fall.
+
+The RTL has no construct that the two readers take differently. The
+register is reset by the RTL's own ``negedge hresetn``, and both
+Verilator and the project's simulator reset it. The miss is a fault of the
+sign-off command, whose copy with no mutant on does not behave as the RTL
+does at time zero. Release 1.0, release 1.1 and the 170 MHz grade need no
+RTL change for it. The bench exposes the fault because ``hresetn`` falls
+only once, at time zero. It already raises ``rst_n`` for 1 ns for a
+similar reason, and the same treatment of ``hresetn`` lets the draw run.
+The bench is locked, so that change stays a proposal for its next
+revision, and the second draw's mutants remain unrun. The fault is not
+listed in signoff/pending, because the configured draw passes and no
+failing check would stand under the row.
