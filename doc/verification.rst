@@ -350,3 +350,7 @@ The bench is locked, so that change stays a proposal for its next
 revision, and the second draw's mutants remain unrun. The fault is not
 listed in signoff/pending, because the configured draw passes and no
 failing check would stand under the row.
+It stays an open item, listed in the README with the reason "tool: the
+mutant step's copy with no mutant on resets TOL_SLOPE from a net that
+Verilator never sees fall at time zero, so the second draw cannot run on
+the locked bench".
