@@ -166,37 +166,59 @@ test:
 # The whole sign-off: every result built again from the committed files,
 # then the own checks, the hand-off views and the sign-off command, and at
 # last the hand-off parasitics against those that the sign-off extracted.
-# Release 1.0 comes first, and the ECO is built on its routed database.
-# The two sign-off runs go side by side on cores of their own, once both
-# builds are done, so that neither reads a build that is still changing.
-# Each must end in SIGNOFF PASS, since the command exits 0 on OPEN too.
+# It comes in two parts, which can run in sessions of their own, release
+# 1.0 first since the others start from its database.
+# signoff-releases: release 1.0, and ECO 1 on its routed database, each
+# checked byte for byte against the layouts they signed off. The two
+# sign-off runs go side by side on cores of their own, once both builds
+# are done, so that neither reads a build that is still changing.
+# signoff-grade: the 170 MHz grade, a new layout that keeps release 1.0's
+# pins. Its sign-off runs alone, since a third run beside two ran out of
+# memory. Each run must end in SIGNOFF PASS, since the command exits 0 on
+# OPEN too.
 RELEASE_SIGNOFF_CPUS ?= 8-14
 RELEASE_SIGNOFF_JOBS ?= 7
 ALARM_SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
 ALARM_SIGNOFF_JOBS ?= $(LAYOUT_THREADS)
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
-# Release 1.0 rebuilt byte for byte: the routed DEF against the checksum of
-# route-8's, the layout that release 1.0 signed off
+# Releases rebuilt byte for byte: release 1.0's routed DEF against the
+# checksum of route-8's, the layout that it signed off, and release 1.1's
+# ECO database against that of eco-1's
 RELEASE_DEF ?= $(LAYOUT_DIR)/final.def
-.PHONY: check-release-def
-check-release-def:
-	@test -s $(RELEASE_DEF) || { echo "$@: FAIL (missing $(RELEASE_DEF))"; exit 1; }
-	@expected=$$(awk '{ print $$1 }' runs/route-8.def.sha256); \
-	actual=$$(sha256sum $(RELEASE_DEF) | awk '{ print $$1 }'); \
+ALARM_RELEASE_DEF ?= $(ALARM_DIR)/final.def
+
+# $(1) is the DEF and $(2) the file with its checksum
+define check_def
+	@test -s $(1) || { echo "$@: FAIL (missing $(1))"; exit 1; }
+	@expected=$$(awk '{ print $$1 }' $(2)); \
+	actual=$$(sha256sum $(1) | awk '{ print $$1 }'); \
 	test -n "$$expected" -a "$$actual" = "$$expected" \
-		|| { echo "$@: FAIL ($(RELEASE_DEF) is $$actual, route-8's is '$$expected')"; exit 1; }; \
-	echo "$@: PASS ($(RELEASE_DEF) equals route-8's DEF, sha256 $$actual)"
+		|| { echo "$@: FAIL ($(1) is $$actual, $(2) has '$$expected')"; exit 1; }; \
+	echo "$@: PASS ($(1) equals the DEF of $(2), sha256 $$actual)"
+endef
+
+.PHONY: check-release-def check-alarm-def
+check-release-def:
+	$(call check_def,$(RELEASE_DEF),runs/route-8.def.sha256)
+
+check-alarm-def:
+	$(call check_def,$(ALARM_RELEASE_DEF),runs/eco-1.def.sha256)
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
-.PHONY: signoff
+.PHONY: signoff signoff-releases signoff-grade
 signoff:
+	$(MAKE) signoff-releases
+	$(MAKE) signoff-grade
+
+signoff-releases:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR) $(ALARM_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) layout
 	$(MAKE) check-release-def
 	$(MAKE) checks
 	$(MAKE) handoff
 	$(MAKE) alarm
+	$(MAKE) check-alarm-def
 	$(MAKE) alarm-checks
 	$(MAKE) alarm-handoff
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -210,3 +232,18 @@ signoff:
 	$(MAKE) handoff-spef-check
 	$(MAKE) alarm-handoff-spef-check
 	$(MAKE) alarm-antenna
+
+GRADE_SIGNOFF_CPUS ?= 0-13
+GRADE_SIGNOFF_JOBS ?= 12
+signoff-grade:
+	$(MAKE) check-release-def
+	rm -rf $(GRADE_DIR)/synth $(GRADE_DIR)/layout $(GRADE_DIR)/checks $(GRADE_DIR)/handoff $(SIGNOFF_LOGS)/$(TOP)_170.log
+	$(MAKE) grade
+	$(MAKE) grade-checks
+	$(MAKE) grade-handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(GRADE_SIGNOFF_CPUS) signoff run signoff/$(TOP)_170.toml -j $(GRADE_SIGNOFF_JOBS) \
+		2>&1 | tee $(SIGNOFF_LOGS)/$(TOP)_170.log
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_170.log)
+	$(MAKE) grade-handoff-spef-check
+	$(MAKE) grade-antenna
