@@ -3,7 +3,8 @@
 # gets one line with its worst slack and startpoint, and each register one
 # line with its clock, so that runs/closure_classes.py can sort them into
 # path classes. The functional constraints are read, with the clocks ideal
-# before the tree and propagated after it.
+# before the tree and propagated after it. A routed stage reads the corner
+# parasitics in CLASS_SPEF_SLOW and CLASS_SPEF_FAST, such as the hand-off's.
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(CLASS_STAGE)
@@ -17,7 +18,10 @@ if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 set_routing_layers -signal Metal2-Metal5
-if {$stage eq "global_route"} {
+if {[info exists ::env(CLASS_SPEF_SLOW)]} {
+  read_spef -corner slow $::env(CLASS_SPEF_SLOW)
+  read_spef -corner fast $::env(CLASS_SPEF_FAST)
+} elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -65,3 +65,22 @@ GRADE_EQ_NETLIST ?= $(GRADE_LAYOUT_DIR)/final.v
 grade-equivalence: $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
 		NETLIST=$(GRADE_EQ_NETLIST) EQ_DIR=$(GRADE_DIR)/equivalence
+
+# Timing with the kit's own Liberty edition
+# The chip times the block with the kit's edition, so the hand-off timer's
+# setup and hold of both modes at both corners must be at least 0, and its
+# worst slack by class is recorded beside the sign-off's.
+GRADE_HANDOFF_DIR ?= $(GRADE_DIR)/handoff
+GRADE_KIT_TABLES = $(wildcard $(GRADE_HANDOFF_DIR)/check/slack-*-handoff.tsv)
+.PHONY: grade-kit-timing grade-kit-classes
+grade-kit-timing:
+	@test "$(words $(GRADE_KIT_TABLES))" = 4 || { echo "$@: FAIL (hand-off timer results missing: run make grade-handoff)"; exit 1; }
+	python3 grade/kit_timing.py $(GRADE_KIT_TABLES)
+
+grade-kit-classes: $(GRADE_HANDOFF_DIR)/$(TOP)_slow.spef $(GRADE_HANDOFF_DIR)/$(TOP)_fast.spef
+	mkdir -p $(GRADE_HANDOFF_DIR)/check
+	LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(GRADE_SDC) \
+		CLASS_STAGE=final CLASS_SPEF_SLOW=$(GRADE_HANDOFF_DIR)/$(TOP)_slow.spef CLASS_SPEF_FAST=$(GRADE_HANDOFF_DIR)/$(TOP)_fast.spef \
+		CLASS_TABLE=$(GRADE_HANDOFF_DIR)/check/kit_endpoints.tsv taskset -c $(LAYOUT_CPUS) \
+		$(PNR) -no_init -exit -log $(GRADE_HANDOFF_DIR)/check/kit_classes.log flow/path_classes.tcl > /dev/null
+	python3 runs/closure_classes.py --table $(GRADE_HANDOFF_DIR)/check/kit_endpoints.tsv | tee $(GRADE_HANDOFF_DIR)/check/kit_classes.txt
