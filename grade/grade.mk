@@ -46,6 +46,10 @@ grade_layout_vars := LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_NETLI
 grade-layout:
 	$(MAKE) --no-print-directory layout $(grade_layout_vars)
 
+.PHONY: grade-route
+grade-route: grade-synth
+	$(MAKE) --no-print-directory route $(grade_layout_vars)
+
 grade: grade-synth
 	$(MAKE) --no-print-directory grade-layout
 

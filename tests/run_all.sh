@@ -48,11 +48,16 @@ collect() {
 
 # Sources of the ECO, the patched copy of release 1.0's
 step alarm-sources make alarm-sources
-begin alarm-signoff-sources taskset -c 8-14 signoff run signoff/bottom_tracker_alarm.toml \
-  --only lock,design,bench,coverage,mutants --out build/signoff/alarm_sources -j 7
+begin alarm-signoff-sources taskset -c 8-11 signoff run signoff/bottom_tracker_alarm.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/alarm_sources -j 4
+
+# Sources of the 170 MHz grade, release 1.1's with the retiming patch
+step grade-sources make grade-sources
+begin grade-signoff-sources taskset -c 12-14 signoff run signoff/bottom_tracker_170.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/grade_sources -j 3
 
 # Sources: lock, design, testbench, coverage and mutants
-step signoff-sources signoff run signoff/bottom_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources -j 8
+step signoff-sources taskset -c 0-7 signoff run signoff/bottom_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources -j 8
 
 # Flow at full size through detailed routing, then the slack gate
 step flow make route
@@ -77,6 +82,14 @@ step alarm make alarm
 step alarm-gate make alarm-check-route
 step alarm-early signoff run signoff/bottom_tracker_alarm.toml --early build/alarm/final.def --out build/signoff/alarm_early
 step alarm-equivalence make alarm-equivalence
+
+# The grade: a new layout through detailed routing, the slack gate,
+# constraints and taps, and equivalence with its RTL
+collect grade-signoff-sources
+step grade-route make grade-route
+step grade-gate make grade-check-route
+step grade-early signoff run signoff/bottom_tracker_170.toml --early build/grade/layout/placed.def --out build/signoff/grade_early
+step grade-equivalence make grade-equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
