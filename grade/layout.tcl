@@ -205,6 +205,7 @@ proc hook_after_global_placement {} {
 # so its enable keeps its timing. The amount is derived in the
 # Specification (Release 2.0, Early macro clock).
 set ::macro_clock_early 0.40
+set ::macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -266,7 +267,7 @@ proc hook_after_clock_tree {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
   set record [open $::layout_dir/macro_clock.txt w]
-  puts $record "# macro register_mean_ns pin_ns early_ns levels_up"
+  puts $record "# macro register_mean_ns pin_ns early_ns levels_up buffer"
   set index 0
   foreach key [lsort [dict keys [find_macros]]] {
     set macro [dict get [find_macros] $key]
@@ -295,25 +296,30 @@ proc hook_after_clock_tree {} {
     $pin disconnect
     $pin connect $net
 
-    # Each level from the leaf up is tried, and the closest to the amount kept
+    # Each level from the leaf up and each buffer size is tried, and the
+    # pair closest to the amount is kept
     set best {}
     for {set level 0} {$level < [llength $ancestors]} {incr level} {
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [lindex $ancestors $level]
-      estimate_parasitics -placement
-      set early [expr {$mean - [pin_arrival $name/A_CLK]}]
-      set miss [expr {abs($early - $::macro_clock_early)}]
-      if {$best eq {} || $miss < [lindex $best 1]} {
-        set best [list $level $miss $early]
+      foreach size $::macro_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set early [expr {$mean - [pin_arrival $name/A_CLK]}]
+        set miss [expr {abs($early - $::macro_clock_early)}]
+        if {$best eq {} || $miss < [lindex $best 1]} {
+          set best [list $level $miss $early $size]
+        }
       }
     }
-    lassign $best level - early
+    lassign $best level - early size
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $ancestors $level]
-    puts $record [format "%s %.3f %.3f %.3f %d" $name $mean [expr {$mean - $early}] $early $level]
-    puts [format "grade: %s clocked %.3f ns early, %d levels up" $name $early $level]
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    puts $record [format "%s %.3f %.3f %.3f %d %s" $name $mean [expr {$mean - $early}] $early $level $size]
+    puts [format "grade: %s clocked %.3f ns early, %d levels up, %s" $name $early $level $size]
     incr index
   }
   close $record
