@@ -720,3 +720,173 @@ Figure            Planned estimate                   Bound             Measured
   buffers, the six pin nets with the nets that the moved cells drive, and
   the clock and scan connections of the new flops. The bound allows four
   nets for each cell of the ``cells_added`` bound, 2,200.
+
+Release 2.0, the 170 MHz grade
+------------------------------
+
+Release 2.0 is release 1.1's tracker, the obstacle alarm included, with a
+core clock of 5.88 ns (170 MHz). Records, events, registers and the record
+stream are bit for bit those of release 1.1, and only the latencies given
+below change. The grade's RTL is release 1.1's sources with a retiming patch
+from ``grade/`` applied on top, in a copy under ``build/grade/src``, and the
+testbench and model are release 1.1's, unchanged.
+
+Retiming
+~~~~~~~~
+
+Each change below either moves logic across a register or copies a
+register. None of them is visible to the model.
+
+*Lane threshold.* The threshold product (the 20-bit greater sum times the
+8-bit factor, with the factor fanned out from the active settings to all
+eight lanes) filled the stage after the greater-of. We now take it in two
+stages. The first registers the products of the greater sum with the
+factor's low and high nibbles (``threshold_low_part`` and
+``threshold_high_part``), and the second adds them and shifts. The low
+product's bottom four bits never reach bit 8 of the sum, so they are not
+kept, and the threshold is still ``(greater_sum * factor) >> 8``. The
+cell under test and its flags get one more delay stage to stay in line.
+Counting the sums, the lane pipeline after the window is now seven stages
+deep: sums, greater sum, partial products, threshold, compare and run rule,
+log amplitude, and list. The drain stays at six advances. Because the sums
+are updated on the last beat's own advance, six more advances still carry
+the last cell into the list, now with none to spare. The ``list_ready`` pulse
+comes one cycle later, which adds one cycle to the ping.
+
+*Tolerance bounds.* A centre peak's bounds were computed in one stage from
+the window's right-hand column: a 12 x 8 product, the base, the low and
+high sums and both clamps. We split them into the tolerance
+``(range * slope + 256 * base) >> 8`` in one stage and the bounds with
+their clamps in the next. Folding the base into the product's sum gives
+the same truncated tolerance as adding it after the shift, since
+``256 * base`` has no bits below bit 8. The first stage needs the centre's
+ranges a cycle before the column reaches the window, so every column now
+spends one cycle in an incoming column (three rows of lists and the
+first-return flag) between the read registers and the window. The
+tolerance is taken from the incoming column's centre row and the bounds
+from the window's right-hand column, so both are ready when the window
+holds columns ``a - 1``, ``a`` and ``a + 1``. The incoming column is not a
+slice register, so placement is free to put it between the read registers
+and the window.
+
+*Comparator halves.* Each bound is registered twice. The first copy feeds
+the comparators of neighbours 0 to 3 (row ``e - 1`` and the left-hand
+neighbour), and the second those of neighbours 4 to 7 (the right-hand
+neighbour and row ``e + 1``). Each bound register then drives 24
+comparators instead of 48, and the two copies can sit beside their own
+half of the window.
+
+*Alarm flag.* In release 1.1 the flag was computed in the output stage
+from the pushed record, the alarm range and the class select, in the push
+cycle. It is now computed in the picker's record stage from the registered
+classes and ranges of the stage before, and registered beside the record
+(``record_alarm``). The output stage only carries it into the skid entries
+and the output register. A record may wait behind a stall after its flag
+is taken, but the active settings cannot change during a vote, so the flag
+is the one that the push cycle would have given.
+
+*Record ready and events.* ``rec_tready`` now reaches only the output
+stage's control (the skid buffer, the output register's load and the skid
+count) and one flop, ``popped``. An accepted record is registered once in
+``popped``, beside the output register's alarm and last flags
+(``popped_alarm`` and ``popped_last``, taken every cycle). The obstacle
+alarm's occurrence is ``popped`` with ``popped_alarm``, and the end of the
+vote (PING_DONE and the return of ``bf_tready``) is ``popped`` with
+``popped_last``. Both events start in the same cycle as in release 1.1 and
+from one register, so PING_DONE can never be sent ahead of the last
+record's alarm, whatever the synchronizers resolve. The output stage's
+clock gate is now enabled by a push or ``rec_tvalid`` rather than by a
+push or a pop. While a record waits with ``rec_tready`` low every register
+behind that gate holds, so the wider enable changes no state, and it keeps
+the port off the gate's enable path. Between pings ``rec_tvalid`` is low,
+so the idle clock power does not change.
+
+*Bank issue and stall.* Each peak bank now holds its own copies of the
+registers that decide its accesses: the write strobe (``write``), the read
+request (``read_issue``), the capture that follows a read
+(``capture_issue``) and the output stall (``stall``). They are loaded from
+the next values of the writer's strobe, the sequencer's slot and the output
+stage's skid count, so each equals its original in every cycle after a
+reset. A read request implies that the vote is issuing, and then the
+pipeline advances exactly when the stall is low. The pair's clock gate
+enable and the macro pins ``A_MEN``, ``A_WEN`` and ``A_REN`` are therefore
+driven by these four flops and a few gates in the bank's own channel. This
+keeps those paths short where the macros are to be clocked early, so the
+early amount is not taken from a path that crosses the die. Synthesis
+keeps the copies, since it keeps equal registers. The seabed store's clock
+gate and macro pins are not changed.
+
+The retiming adds 992 flops, 10,616 to 11,608, and synthesis at 5.88 ns
+gives 54,487 cells against 53,373 for release 1.1's RTL (``make
+grade-synth`` and ``make grade-trial``). Fifteen ``clk`` chains of 755 or
+756 flops result (``make place`` of the grade's netlist), under the 1,000
+limit.
+
+=============================================================== ===========
+Change                                                          Flops added
+=============================================================== ===========
+Partial products and one more delay stage, eight lanes          504
+Incoming column, less the amplitudes that synthesis drops       235
+Tolerance registers                                             78
+Second copy of the bounds                                       150
+Sequencer stage, less the request registers moved to the banks  7
+Issue and stall registers of the four banks                     16
+Picker's alarm flag, three pop registers for two event flops    2
+=============================================================== ===========
+
+Vote pipeline
+^^^^^^^^^^^^^
+
+T is again the edge at which the banks sample the address of the
+right-hand column ``a + 1`` of centre ``(e, a)``.
+
+========= ==================================================================
+Edge      Stage
+========= ==================================================================
+T         Read of column ``a + 1`` in rows ``e - 1``, ``e``, ``e + 1`` issued
+T + 1     Read registers at the macro pins capture the three words
+T + 2     Incoming column holds column ``a + 1``; tolerance of the centre
+          peaks registered from column ``a``
+T + 3     Window holds columns ``a - 1``, ``a``, ``a + 1``, with both copies of
+          the centre bounds; seabed read of the centre issued
+T + 4     288 match bits; seabed word captured
+T + 5     Counts and consistent flags; gate flags
+T + 6     Bottom and obstacles chosen
+T + 7     Estimate and confidence updated, record and its alarm flag
+          assembled
+T + 8     Record in the output register; seabed write of the centre issued
+T + 9     Record accepted
+========= ==================================================================
+
+The vote latency is 9 cycles against the limit of 10. The
+``a_vote_latency`` assertion now checks 9 cycles for every beam. A copy of
+it set to 8 cycles fails in the workload run on these sources, so the check
+is live. The seabed read moves one cycle later with the match, and the
+write is issued with the record's push one cycle later too, so the write
+of beam ``b`` still meets the read of beam ``b + 5``. Five is not a
+multiple of four, so a read and a write never meet in one bank, which the
+seabed store's ``a_read_write_banks`` assertion checks in every run.
+
+Throughput
+^^^^^^^^^^
+
+For the throughput case (N = 256, source and sink never stall):
+
+======================================================= =======
+Step                                                    Cycles
+======================================================= =======
+Input register                                          1
+Detection, 128 groups of 256 beats                      32,768
+Lane drain after the last beat                          7
+Last group's peak-list writes                           2
+Vote issue, 1,024 beams and one drain slot              1,025
+Vote pipeline to the last record accepted               9
+Total, first beat accepted to last record accepted      33,812
+======================================================= =======
+
+That leaves 188 cycles of the 34,000-cycle limit. The testbench counts
+the clock edges from the first beat's acceptance to the last record's,
+one fewer than the table. In the workload run of ``make grade-sim`` it
+prints ``FIGURE ping_cycles 33811`` for the grade's sources. The same
+target on release 1.1's sources, before the retiming patch was added,
+printed 33,809.
