@@ -354,3 +354,41 @@ It stays an open item, listed in the README with the reason "tool: the
 mutant step's copy with no mutant on resets TOL_SLOPE from a net that
 Verilator never sees fall at time zero, so the second draw cannot run on
 the locked bench".
+
+The 170 MHz grade
+-----------------
+
+The grade runs release 1.1's testbench unchanged on its retimed sources
+(``make grade-sim``, the twelve runs of release 1.1, all passing). The
+first mutant run of the sign-off command on those sources left a survivor
+in a unit that the retiming changed: bit 4 of a lane's low partial product
+(``threshold_low_part``) stuck at 0, which lowers that lane's threshold by
+one whenever the bit is set. The testbench's scenes seldom put a cell
+exactly at its threshold, so a threshold that is one off passes them. With
+the bit forced to 0 in every lane, the workload and settings runs still
+pass.
+
+``tests/threshold_tb.sv`` is a second testbench of the same top for this
+case. It sends four pings of N = 64 with hysteresis 0. In every beam, two
+test cells at ranges 20 and 43 have windows of background alone (a level
+between 64 and 3,600 with up to one eighth of noise), and each test cell
+is set either to its threshold or to one above it. Any change of a
+threshold by one then adds or removes a peak, and with it changes the
+record. The bench checks that the model's records hold exactly one entry
+for each cell above its threshold, and compares every record with the
+model's while ``rec_tready`` drops at random in one cycle of ten. The
+factors are 0x35, 0xCA, 0x9F and 0xF3 with ``+seed=1``, and random from
+0x18 up after the first ping with other seeds. The grade's sign-off
+configuration runs it as an extra bench with seeds 1 and 2, so it counts
+for coverage and mutants but not for the bench check or a release. With
+the bit forced to 0 in every lane, seed 1 fails on 3,186 records.
+
+In the sign-off command's run of the grade's sources with that bench
+(``--only lock,design,bench,coverage,mutants``), the runs reached 100.0%
+of lines and branches, and 29 of 30 mutants over all modules and 18 of 20
+in control logic were caught (28 and 18 by release 1.1's testbench alone).
+The lane mutant is now caught by the new bench. A mutant of the
+sequencer's last-slot compare was replaced as proved equivalent, since the
+slot never passes 1,024. The three survivors are those of the table
+above: the log-amplitude bit in the peak writer, the read enable of a
+peak-list macro stuck high, and the seabed clock gate's enable stuck high.

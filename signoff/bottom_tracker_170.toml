@@ -142,6 +142,13 @@ what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
 reason = "every access is a word access, and a sequential transfer is served like a non-sequential one"
 
+# Threshold edges: a threshold one off in any lane changes the records only
+# for cells at or just above it, which the locked bench seldom produces
+[[extra_bench]]
+top = "threshold_tb"
+files = ["build/grade/src/model/tracker_model.sv", "tests/threshold_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # The grade keeps release 1.0's outline, pins and pin order
 [frozen]
 start = "build/layout/final.def"
