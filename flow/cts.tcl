@@ -55,6 +55,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 # Legal placement
+run_hook before_legalization cts
 detailed_placement
 check_placement -verbose
 global_connect

@@ -49,6 +49,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Antennas, legal placement and the routes of what moved
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
+run_hook before_legalization global_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_incremental.rpt
 puts $overflow_record "overflow_tracks repaired [overflow_tracks $layout_dir/congestion_incremental.rpt]"

@@ -365,6 +365,17 @@ proc place_beside_pin {inst bterm} {
 }
 
 proc hook_after_port_buffers {} {
+  place_input_cells 1
+}
+
+# Hold repair after the tree puts delay cells on the input nets (rec_tready,
+# bf_tvalid), and repair resizes and moves scan_en's buffer, so the first
+# cells are brought back beside their pins before each legalization.
+proc hook_before_legalization {stage} {
+  place_input_cells 0
+}
+
+proc place_input_cells {add} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
   set moved 0
@@ -382,10 +393,13 @@ proc hook_after_port_buffers {} {
       continue
     }
     set first [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[$first getMaster] getName]]} {
       place_beside_pin $first $bterm
       $first setDoNotTouch [expr {[$bterm getName] ne "scan_en"}]
       incr moved
+      continue
+    }
+    if {!$add} {
       continue
     }
     set name [string map {[ _ ] ""} [$bterm getName]]
