@@ -80,11 +80,13 @@ check-reset-x:
 	@echo "$@: PASS ($(CHECK_NETLIST))"
 
 # Idle power against the sustained workload
+# POWER_BENCH_ARGS go to every workload run, such as another clock period.
 # The RTL run gives the two windows. The netlist then runs the workload twice,
 # each run recording activity over one window and ending with it, so its exit
 # status is not judged. Instead its log must show no miss and the same
 # figures as the RTL run, and its activity must span the window.
 POWER_DIR := $(CHECK_DIR)/power
+POWER_BENCH_ARGS ?=
 figure_ps = $$(awk -v name="$(1)" '$$1 == "FIGURE" && $$2 == name { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_DIR)/workload_rtl.log)
 
 check-idle-power:
@@ -95,7 +97,7 @@ check-idle-power:
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(CELL_MODELS) $(RTL) $(BENCH) > $(POWER_DIR)/rtl.f
 	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH) > $(POWER_DIR)/netlist.f
-	$(call check_step,$@,$(POWER_DIR)/workload_rtl.log,$(CHECK_SIMULATE) -f $(POWER_DIR)/rtl.f +test=workload +seed=1)
+	$(call check_step,$@,$(POWER_DIR)/workload_rtl.log,$(CHECK_SIMULATE) -f $(POWER_DIR)/rtl.f +test=workload +seed=1 $(POWER_BENCH_ARGS))
 	@grep -qx "BENCH PASS" $(POWER_DIR)/workload_rtl.log || { echo "$@: FAIL (RTL workload, $(POWER_DIR)/workload_rtl.log)"; exit 1; }
 	@grep "^FIGURE" $(POWER_DIR)/workload_rtl.log
 	@rm -f $(POWER_DIR)/windows.new
@@ -105,7 +107,7 @@ check-idle-power:
 		test -n "$$start" -a -n "$$end" || { echo "$@: FAIL (no $$window window in the RTL run)"; exit 1; }; \
 		echo "$$window window: $$start to $$end ps on the netlist"; \
 		rm -f $(POWER_DIR)/$$window.saif; \
-		$(CHECK_SIMULATE_NETLIST) -f $(POWER_DIR)/netlist.f +test=workload +seed=1 \
+		$(CHECK_SIMULATE_NETLIST) -f $(POWER_DIR)/netlist.f +test=workload +seed=1 $(POWER_BENCH_ARGS) \
 			$(call CHECK_ACTIVITY,$(POWER_DIR)/$$window.saif,$$start,$$end) > $(POWER_DIR)/$$window.log 2>&1; \
 		if grep -q "BENCH FAIL" $(POWER_DIR)/$$window.log; then \
 			grep "BENCH FAIL" $(POWER_DIR)/$$window.log | head -n 10; echo "$@: FAIL ($(POWER_DIR)/$$window.log)"; exit 1; \

@@ -19,6 +19,7 @@ read_def $::env(DEF)
 
 set sdc_mode func
 read_sdc $::env(SDC)
+set period_ps [expr {round([get_property [get_clocks clk] period] * 1000)}]
 
 # Parasitics
 if {$::env(SPEF) ne ""} {
@@ -150,7 +151,7 @@ foreach window {busy idle} {
     error "unknown time scale $timescale in $source_file"
   }
   set recorded_ps [expr {$duration * $step * ($unit eq "ns" ? 1000 : 1)}]
-  if {![dict exists $windows $window] || abs($recorded_ps - [dict get $windows $window]) > 6450} {
+  if {![dict exists $windows $window] || abs($recorded_ps - [dict get $windows $window]) > $period_ps} {
     puts "MISS: $window: activity over $recorded_ps ps, the window is [expr {[dict exists $windows $window] ? [dict get $windows $window] : {unknown}}] ps"
     incr misses
   }
