@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Antenna figures of chosen inputs in release 1.0's and the ECO's hand-off
-antenna reports, as a table, and every input of the ECO held to a limit on
-its block-side ratio (CAR)
+"""Antenna figures of chosen inputs in release 1.0's and a later layout's
+hand-off antenna reports (the ECO's by default), as a table, and every input
+of the later layout held to a limit on its block-side ratio (CAR)
 
-usage: antenna_inputs.py --release REPORT --eco REPORT --limit CAR --table OUT PIN...
+usage: antenna_inputs.py --release REPORT --eco REPORT [--label NAME] --limit CAR --table OUT PIN...
 """
 import argparse
 import re
@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--pending", help="pending list, whose row KEY may list one pin's CAR")
     parser.add_argument("--key", default="bottom_tracker_alarm_input_antenna")
+    parser.add_argument("--label", default="ECO", help="name of the later layout in the table and messages")
     parser.add_argument("pins", nargs="+")
     options = parser.parse_args()
 
@@ -63,15 +64,17 @@ def main():
     except Unreadable as error:
         print(f"FAIL: {error}")
         return 1
-    missing = [f"{pin} ({name})" for pin in options.pins for name, rows in (("release", release), ("ECO", eco))
+    label = options.label
+    missing = [f"{pin} ({name})" for pin in options.pins for name, rows in (("release", release), (label, eco))
                if pin not in rows]
     if missing:
         print(f"FAIL: no row for {', '.join(missing)}")
         return 1
 
     # Table of the chosen inputs
-    header = ["Pin", "Release metal um2", "Release CAR", "Release first cell", "ECO metal um2", "ECO CAR",
-              "ECO first cell"]
+    title = label[:1].upper() + label[1:]
+    header = ["Pin", "Release metal um2", "Release CAR", "Release first cell", f"{title} metal um2", f"{title} CAR",
+              f"{title} first cell"]
     rows = [[pin, figure(release[pin]["metal"], 3), figure(release[pin]["ratio"], 2), release[pin]["cell"],
              figure(eco[pin]["metal"], 3), figure(eco[pin]["ratio"], 2), eco[pin]["cell"]]
             for pin in options.pins]
@@ -85,19 +88,19 @@ def main():
         table.write("\n".join(lines))
     print("\n".join(lines))
 
-    # Every input of the ECO against the limit; an input without a cell has no figure
+    # Every input of the later layout against the limit; an input without a cell has no figure
     inputs = [pin for pin, row in eco.items() if row["direction"] == "INPUT"]
     rated = [pin for pin in inputs if eco[pin]["ratio"] is not None]
     over = sorted((pin for pin in rated if eco[pin]["ratio"] > options.limit), key=lambda pin: -eco[pin]["ratio"])
     for pin in over:
-        print(f"MISS: {pin} CAR {eco[pin]['ratio']:.2f} in the ECO, above {options.limit:g}")
+        print(f"MISS: {pin} CAR {eco[pin]['ratio']:.2f} in the {label}, above {options.limit:g}")
     worst = max(rated, key=lambda pin: eco[pin]["ratio"]) if rated else None
-    print(f"FIGURE eco_input_car_max {figure(eco[worst]['ratio'], 2) if worst else '-'}"
+    print(f"FIGURE {label.lower()}_input_car_max {figure(eco[worst]['ratio'], 2) if worst else '-'}"
           f"{f' ({worst})' if worst else ''}")
-    print(f"ECO inputs: {len(rated)} with a figure, {len(inputs) - len(rated)} that reach no cell, "
+    print(f"{label} inputs: {len(rated)} with a figure, {len(inputs) - len(rated)} that reach no cell, "
           f"{len(over)} above {options.limit:g}")
     if not rated:
-        print("FAIL: no input of the ECO has an antenna figure")
+        print(f"FAIL: no input of the {label} has an antenna figure")
         return 1
     # A listed pin passes up to the CAR at the head of the row
     # ('scan_in[13] CAR 55.17: ...'), and a row whose pin is at or below the
@@ -118,13 +121,13 @@ def main():
         return 1
     unlisted = [pin for pin in over if pin not in listed or eco[pin]["ratio"] > listed[pin] + 0.005]
     if unlisted:
-        print(f"FAIL: {len(unlisted)} inputs of the ECO above a CAR of {options.limit:g} and not listed at that figure")
+        print(f"FAIL: {len(unlisted)} inputs of the {label} above a CAR of {options.limit:g} and not listed at that figure")
         return 1
     if over:
-        print(f"PASS: every input of the ECO at or below a CAR of {options.limit:g}, "
+        print(f"PASS: every input of the {label} at or below a CAR of {options.limit:g}, "
               f"but for the listed {', '.join(f'{pin} ({listed[pin]:g})' for pin in over)}")
         return 0
-    print(f"PASS: every input of the ECO at or below a CAR of {options.limit:g}")
+    print(f"PASS: every input of the {label} at or below a CAR of {options.limit:g}")
     return 0
 
 
