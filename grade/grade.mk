@@ -70,6 +70,9 @@ grade-equivalence: $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
 		NETLIST=$(GRADE_EQ_NETLIST) EQ_DIR=$(GRADE_DIR)/equivalence
 
+# Own checks, route gate and hand-off views of the grade's layout
+include grade/checks.mk
+
 # Timing with the kit's own Liberty edition
 # The chip times the block with the kit's edition, so the hand-off timer's
 # setup and hold of both modes at both corners must be at least 0, and its
