@@ -18,8 +18,18 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 read_db $layout_dir/final.odb
 read_spef $out_dir/bottom_tracker_slow.spef
 
-# Lines of the project's constraints, for the comments
-set source_lines [split [read [open $sdc_file]] \n]
+# Lines of the project's constraint files, for the comments. The file may
+# source others from its own folder (a grade's sets its period and reads
+# the block's), and the calls of all of them are kept.
+set sdc_folder [file dirname $sdc_file]
+proc source_lines {file} {
+  if {![info exists ::lines_of($file)]} {
+    set stream [open $file]
+    set ::lines_of($file) [split [read $stream] \n]
+    close $stream
+  }
+  return $::lines_of($file)
+}
 
 proc is_comment {line} {
   string match "#*" [string trim $line]
@@ -30,9 +40,10 @@ proc is_blank {line} {
 }
 
 # Label of a command: the comment that opens its paragraph
-proc paragraph_start {number} {
+proc paragraph_start {file number} {
+  set lines [source_lines $file]
   set index [expr {$number - 1}]
-  while {$index > 0 && ![is_blank [lindex $::source_lines [expr {$index - 1}]]]} {
+  while {$index > 0 && ![is_blank [lindex $lines [expr {$index - 1}]]]} {
     incr index -1
   }
   return [expr {$index + 1}]
@@ -41,19 +52,20 @@ proc paragraph_start {number} {
 # Reason of an exception: the nearest comment block above the command in
 # its paragraph, without the paragraph's label, or else a comment at the
 # end of the command's line
-proc reason_lines {number} {
-  set first [expr {[paragraph_start $number] - 1}]
+proc reason_lines {file number} {
+  set lines [source_lines $file]
+  set first [expr {[paragraph_start $file $number] - 1}]
   set index [expr {$number - 2}]
-  while {$index > $first && ![is_comment [lindex $::source_lines $index]]} {
+  while {$index > $first && ![is_comment [lindex $lines $index]]} {
     incr index -1
   }
   set block {}
-  while {$index > $first && [is_comment [lindex $::source_lines $index]]} {
-    set block [linsert $block 0 [string trim [lindex $::source_lines $index]]]
+  while {$index > $first && [is_comment [lindex $lines $index]]} {
+    set block [linsert $block 0 [string trim [lindex $lines $index]]]
     incr index -1
   }
   if {[llength $block] == 0} {
-    set line [lindex $::source_lines [expr {$number - 1}]]
+    set line [lindex $lines [expr {$number - 1}]]
     if {[regexp {;\s*(#.*)$} $line -> trailing]} {
       set block [list $trailing]
     }
@@ -176,8 +188,8 @@ foreach command {
   rename $command recorded_$command
   proc $command {args} [string map [list @COMMAND@ $command] {
     set caller [info frame -1]
-    if {[dict get $caller type] eq "source" && [dict get $caller file] eq $::sdc_file} {
-      lappend ::recorded [list @COMMAND@ [dict get $caller line] $args]
+    if {[dict get $caller type] eq "source" && [file dirname [dict get $caller file]] eq $::sdc_folder} {
+      lappend ::recorded [list @COMMAND@ [dict get $caller file] [dict get $caller line] $args]
     }
     uplevel 1 [list recorded_@COMMAND@ {*}$args]
   }]
@@ -198,18 +210,18 @@ puts $out "# -reference_pin names a register of that clock at the mean arrival o
 puts $out "# routed design at the slow corner."
 set label ""
 foreach entry $recorded {
-  lassign $entry name number words
-  set start [paragraph_start $number]
-  set first [lindex $source_lines [expr {$start - 1}]]
-  if {[is_comment $first] && $start != $label} {
-    set label $start
+  lassign $entry name file number words
+  set start [paragraph_start $file $number]
+  set first [lindex [source_lines $file] [expr {$start - 1}]]
+  if {[is_comment $first] && "$file:$start" ne $label} {
+    set label $file:$start
     puts $out ""
     puts $out [string trim $first]
   }
   if {$name in $exceptions} {
-    set reason [reason_lines $number]
+    set reason [reason_lines $file $number]
     if {[llength $reason] == 0} {
-      error "handoff_sdc: $name at [file tail $sdc_file]:$number has no reason"
+      error "handoff_sdc: $name at [file tail $file]:$number has no reason"
     }
     puts $out [join $reason \n]
   }
