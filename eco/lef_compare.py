@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""The ECO's LEF abstract against release 1.0's: size, class and every pin's
+"""A later LEF abstract (the ECO's by default) against release 1.0's: size, class and every pin's
 direction, use and shapes must be equal. Antenna figures and obstructions
 may differ, since the ECO changes the cells behind the pins.
 
-usage: lef_compare.py RELEASE_LEF ECO_LEF
+usage: lef_compare.py RELEASE_LEF ECO_LEF [NAME]
+
+NAME is how the messages call the later abstract ('the ECO' by default).
 """
 import re
 import sys
@@ -124,9 +126,10 @@ def describe(ports):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: lef_compare.py RELEASE_LEF ECO_LEF")
-    release_path, eco_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: lef_compare.py RELEASE_LEF ECO_LEF [NAME]")
+    release_path, eco_path = sys.argv[1:3]
+    later = sys.argv[3] if len(sys.argv) == 4 else "the ECO"
     try:
         release = read_lef(release_path)
         eco = read_lef(eco_path)
@@ -145,15 +148,15 @@ def main():
         if before == after:
             print(f"ok: {field} {after}")
         else:
-            print(f"MISS: {field} {before} in release 1.0, {after} in the ECO")
+            print(f"MISS: {field} {before} in release 1.0, {after} in {later}")
             misses += 1
 
     old_pins, new_pins = old["pins"], new["pins"]
     for pin in sorted(set(old_pins) - set(new_pins)):
-        print(f"MISS: pin {pin} is missing from the ECO")
+        print(f"MISS: pin {pin} is missing from {later}")
         misses += 1
     for pin in sorted(set(new_pins) - set(old_pins)):
-        print(f"MISS: pin {pin} is new in the ECO")
+        print(f"MISS: pin {pin} is new in {later}")
         misses += 1
     equal = 0
     for pin in sorted(set(old_pins) & set(new_pins)):
@@ -161,15 +164,15 @@ def main():
         for field in sorted(set(before["fields"]) | set(after["fields"])):
             if before["fields"].get(field) != after["fields"].get(field):
                 print(f"MISS: pin {pin} {field} {before['fields'].get(field, '-')} in release 1.0, "
-                      f"{after['fields'].get(field, '-')} in the ECO")
+                      f"{after['fields'].get(field, '-')} in {later}")
                 misses += 1
         if before["shapes"] != after["shapes"]:
             print(f"MISS: pin {pin} shapes {describe(before['shapes'])} in release 1.0, "
-                  f"{describe(after['shapes'])} in the ECO")
+                  f"{describe(after['shapes'])} in {later}")
             misses += 1
         elif before["fields"] == after["fields"]:
             equal += 1
-    print(f"pins: {len(old_pins)} in release 1.0, {len(new_pins)} in the ECO, {equal} equal in direction, use and shapes")
+    print(f"pins: {len(old_pins)} in release 1.0, {len(new_pins)} in {later}, {equal} equal in direction, use and shapes")
 
     if misses:
         print(f"FAIL: {misses} differences between {release_path} and {eco_path}")
