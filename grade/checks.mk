@@ -72,8 +72,19 @@ grade-handoff:
 	$(MAKE) --no-print-directory grade-handoff-views $(grade_handoff_vars) $(grade_keep)
 	$(MAKE) --no-print-directory grade-lef-check
 
+# The release's hand-off, with the constraints comparison through the
+# pending list: at the fast corner the grade's stand-alone constraints time
+# hold a little below the project's, as the ECO's do, because they keep the
+# reference registers that the slow corner chooses.
 grade-handoff-views: handoff-views $(ANTENNA_REPORT) $(POWER_REPORT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP).v \
-		handoff-check
+		$(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
+		$(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv $(HANDOFF_SLACK)
+	python3 flow/handoff_compare.py models --table $(HANDOFF_CHECK_DIR)/models.rst \
+		--block $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
+		--model $(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv
+	python3 eco/handoff_pending.py --pending signoff/pending --key $(TOP)_170_handoff_hold -- \
+		--table $(HANDOFF_CHECK_DIR)/constraints.rst \
+		--slack $(HANDOFF_SLACK) --log $(filter %-handoff.log,$(HANDOFF_SLACK:.tsv=.log))
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --target grade-handoff \
 		--output $(HANDOFF_DIR)/manifest.csv $(HANDOFF_VIEWS)
 
@@ -84,14 +95,15 @@ grade-handoff-spef-check:
 # The grade keeps release 1.0's pin plan, so its abstract must have that size and those pins
 grade-lef-check:
 	@mkdir -p $(GRADE_HANDOFF_DIR)
-	python3 eco/lef_compare.py $(RELEASE_HANDOFF_DIR)/$(TOP).lef $(GRADE_HANDOFF_DIR)/$(TOP).lef \
+	python3 eco/lef_compare.py $(RELEASE_HANDOFF_DIR)/$(TOP).lef $(GRADE_HANDOFF_DIR)/$(TOP).lef 'the grade' \
 		> $(GRADE_HANDOFF_DIR)/lef_compare.log 2>&1 \
 		|| { grep -v "^ok" $(GRADE_HANDOFF_DIR)/lef_compare.log | tail -n 20; exit 1; }
 	@tail -n 2 $(GRADE_HANDOFF_DIR)/lef_compare.log
 
 # Every input's block-side ratio (CAR) at most 50, with release 1.0's
-# figures beside the grade's for the inputs that ECO 1 buffered
-GRADE_ANTENNA_INPUTS := $(ALARM_ANTENNA_INPUTS)
+# figures beside the grade's for the inputs that ECO 1 buffered and for
+# those that the grade lists
+GRADE_ANTENNA_INPUTS := $(ALARM_ANTENNA_INPUTS) scan_en rec_tready bf_tvalid
 GRADE_ANTENNA_LIMIT := 50
 
 grade-antenna:
