@@ -153,3 +153,110 @@ plusargs = ["+seed=1", "+seed=2"]
 [frozen]
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
+
+# Faults of the own checks on the grade's layout
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/swap_chain_flops.py build/grade/layout/final.v build/grade/layout/chains.txt 3 200"
+command = "make grade-check-scan"
+says = "chain 3 has its flops in another order than the record"
+needs = ["build/grade/layout/final.v", "build/grade/layout/chains.txt"]
+
+[[fault]]
+name = "control_flop_without_reset"
+build = "python3 tests/faults/unreset_flop.py build/grade/layout/final.v u_output.rec_tlast"
+command = "make grade-check-reset-x"
+says = "rec_tlast is x after reset"
+needs = ["build/grade/layout/final.v"]
+
+[[fault]]
+name = "gates_replaced_by_buffers"
+build = "python3 tests/faults/ungate_clocks.py build/grade/layout/final.v 94.9"
+command = "make grade-check-gated-flops"
+says = "of flops are behind a clock gate, below 95"
+needs = ["build/grade/layout/final.v"]
+
+[[fault]]
+name = "test_enable_on_tie_cell"
+build = "python3 tests/faults/tie_test_enable.py build/grade/layout/final.v"
+command = "make grade-check-gate-enables"
+says = "SCE comes from cell fault_test_enable_tie (sg13g2_tielo)"
+needs = ["build/grade/layout/final.v"]
+
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slot_register.py build/grade/layout/final.def build/grade/layout/slices.csv 6"
+command = "make grade-check-slices"
+says = "from its slot, more than 5 um"
+needs = ["build/grade/layout/final.def", "build/grade/layout/slices.csv"]
+
+[[fault]]
+name = "macro_rotated"
+build = "python3 tests/faults/rotate_macro.py build/grade/layout/placed.def"
+command = "make grade-check-floorplan"
+says = "orientation R180 (R0 or MX)"
+needs = ["build/grade/layout/placed.def", "build/grade/layout/chains.txt"]
+
+[[fault]]
+name = "placed_chain_of_1001"
+build = "python3 tests/faults/join_chains.py build/grade/layout/placed.def build/grade/layout/chains.txt 0 1001"
+command = "make grade-check-floorplan"
+says = "MISS: chain 0: 1001 flops from scan_in[0] to scan_out[0]"
+needs = ["build/grade/layout/placed.def", "build/grade/layout/chains.txt"]
+
+[[fault]]
+name = "recorded_chain_of_1001"
+build = "python3 tests/faults/join_record_chains.py build/grade/layout/chains.txt 0 1001"
+command = "make grade-check-floorplan"
+says = "chain 0 (1001 listed, 1001 lines"
+needs = ["build/grade/layout/placed.def", "build/grade/layout/chains.txt"]
+
+[[fault]]
+name = "negative_setup_slack"
+build = "python3 tests/faults/set_figure.py build/grade/layout/final_slack.txt setup_wns_ns slow -0.050"
+command = "make grade-check-route"
+says = "setup_wns_ns -0.050 ns and no pending row"
+needs = ["build/grade/layout/final_slack.txt", "build/grade/layout/global_route_overflow.txt"]
+
+[[fault]]
+name = "overflow_above_pending"
+build = "python3 tests/faults/set_figure.py build/grade/layout/global_route_overflow.txt overflow_tracks repaired 40"
+command = "make grade-check-route"
+says = "repaired global route 40 tracks over the adjusted capacity"
+needs = ["build/grade/layout/final_slack.txt", "build/grade/layout/global_route_overflow.txt"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/grade/handoff/bottom_tracker.lef rec_tvalid 0.48"
+command = "make grade-lef-check"
+says = "MISS: pin rec_tvalid shapes"
+needs = ["build/handoff/bottom_tracker.lef", "build/grade/handoff/bottom_tracker.lef"]
+
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/faults/move_def_pin.py build/grade/layout/final.def spare_4_3_nand2_0 A"
+command = "make grade-check-spares"
+says = "spare logic inputs not on a tie cell: spare_4_3_nand2_0/A"
+needs = ["build/grade/layout/final.def", "build/grade/layout/spares.txt", "build/grade/layout/chains.txt"]
+
+[[fault]]
+name = "spare_flop_on_ungated_clock"
+build = "python3 tests/faults/move_def_pin.py build/grade/layout/final.def spare_4_3_flop CLK clk"
+command = "make grade-check-spares"
+says = "spare_4_3_flop/CLK from port clk"
+needs = ["build/grade/layout/final.def", "build/grade/layout/spares.txt", "build/grade/layout/chains.txt"]
+
+[[fault]]
+name = "input_antenna_above_limit"
+build = "python3 tests/faults/set_antenna_ratio.py build/grade/handoff/bottom_tracker_antenna.txt scan_in[13] 55.17"
+command = "make grade-antenna"
+says = "MISS: scan_in[13] CAR 55.17 in the grade, above 50"
+needs = ["build/handoff/bottom_tracker_antenna.txt", "build/grade/handoff/bottom_tracker_antenna.txt"]
+
+[[fault]]
+name = "idle_toggle_flops"
+build = "python3 tests/faults/toggle_flops.py build/grade/layout/final.v build/grade/layout/final.def 1400"
+command = "make grade-check-idle-power"
+says = "of the busy figure, above 15%"
+needs = ["build/grade/layout/final.v", "build/grade/layout/final.def", "build/grade/layout/final.spef"]
+release = true
