@@ -20,6 +20,7 @@ read_def $::env(DEF)
 set sdc_mode func
 read_sdc $::env(SDC)
 set period_ps [expr {round([get_property [get_clocks clk] period] * 1000)}]
+puts [format "clock: clk %.3f ns" [expr {$period_ps / 1000.0}]]
 
 # Parasitics
 if {$::env(SPEF) ne ""} {

@@ -173,12 +173,14 @@ handoff-antenna-fault: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 	@echo "PASS: the antenna steps fail on each bad input"
 
 # Power report from the outputs of the idle power check
+# POWER_PERIOD_NS, where set, is stated in the report as the core period.
 POWER_REPORT := $(HANDOFF_DIR)/$(TOP)_power.txt
 POWER_CHECK_OUTPUTS := $(addprefix $(CHECK_DIR)/power/,power.log busy.power.txt idle.power.txt)
 $(POWER_REPORT): flow/power_report.py checks/idle_power.tcl $(wildcard $(POWER_CHECK_OUTPUTS))
 	@mkdir -p $(@D)
 	python3 flow/power_report.py --power-dir $(CHECK_DIR)/power --check-script checks/idle_power.tcl \
 		--corner "typical, 1.2 V, 25 C" --corner-views typ_1p20V_25C --netlist $(CHECK_NETLIST) \
+		$(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS)) \
 		--top $(TOP) --output $@
 
 # The manifest is written last and fails on a missing or empty view.

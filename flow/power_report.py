@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--check-script", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--corner-views", required=True)
+    parser.add_argument("--period-ns", type=float, help="core period to state, which the check must have read")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
@@ -65,6 +66,10 @@ def main():
     libraries = re.findall(r"^read_liberty (\S+)", read_text(options.check_script), re.M)
     if not libraries or any(options.corner_views not in library for library in libraries):
         raise Fault(f"{options.check_script} reads Liberty views other than {options.corner_views}")
+    if options.period_ns is not None:
+        clock = re.search(r"^clock: clk ([\d.]+) ns$", log, re.M)
+        if not clock or abs(float(clock.group(1)) - options.period_ns) > 0.0005:
+            raise Fault(f"{log_path} does not show a core period of {options.period_ns:g} ns")
     parasitics = re.search(r"^parasitics: (.+)$", log, re.M)
     if not parasitics:
         raise Fault(f"{log_path} does not say which parasitics it used")
@@ -111,6 +116,10 @@ def main():
         f"Written by flow/power_report.py from the outputs of {options.check_script}, which passed.",
         "",
         f"Corner       {options.corner}, the kit's {options.corner_views} Liberty for cells and SRAMs",
+    ]
+    if options.period_ns is not None:
+        lines.append(f"Core clock   {options.period_ns:g} ns, as the check's constraints give it")
+    lines += [
         f"Netlist      {options.netlist}",
         f"Parasitics   {parasitics.group(1)}",
         "Activity     simulation of the testbench's sustained workload on the netlist, two pings",

@@ -27,7 +27,10 @@ grade_check_vars := LAYOUT_DIR=$(GRADE_LAYOUT_DIR) CHECK_DIR=$(GRADE_CHECK_DIR) 
 GRADE_CHECKS := $(addprefix grade-,$(CHECKS))
 .PHONY: grade-checks $(GRADE_CHECKS) grade-check-spares grade-check-route
 
+grade_period_present = @test -n "$(GRADE_PERIOD_NS)" || { echo "$@: FAIL (no ::func_core_period in $(GRADE_SDC))"; exit 1; }
+
 grade-checks: $(GRADE_SRC)/patched
+	$(grade_period_present)
 	@failed=""; \
 	$(MAKE) --no-print-directory checks $(grade_check_vars) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory grade-check-spares || failed="$$failed grade-check-spares"; \
@@ -35,6 +38,7 @@ grade-checks: $(GRADE_SRC)/patched
 	echo "grade-checks: PASS"
 
 $(GRADE_CHECKS): grade-%:
+	$(grade_period_present)
 	@$(MAKE) --no-print-directory $* $(grade_check_vars)
 
 # Spare cells of the grade
@@ -63,11 +67,12 @@ grade-check-route:
 # The folder is emptied first, because views older than the layout would
 # pass as new while its files are taken as old.
 grade_handoff_vars := $(grade_layout_vars) CHECK_DIR=$(GRADE_CHECK_DIR) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
-  SIGNOFF_PARASITICS=$(GRADE_SIGNOFF_DIR)/parasitics
+  SIGNOFF_PARASITICS=$(GRADE_SIGNOFF_DIR)/parasitics POWER_PERIOD_NS=$(GRADE_PERIOD_NS)
 .PHONY: grade-handoff grade-handoff-views grade-handoff-spef-check grade-lef-check grade-antenna
 
 grade-handoff:
 	$(grade_database_present)
+	$(grade_period_present)
 	rm -rf $(GRADE_HANDOFF_DIR)
 	$(MAKE) --no-print-directory grade-handoff-views $(grade_handoff_vars) $(grade_keep)
 	$(MAKE) --no-print-directory grade-lef-check
