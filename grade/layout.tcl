@@ -27,13 +27,15 @@ proc hook_after_macro_placement {macros} {
 # Spare cell groups
 # One group every 200 um in x and y over the core, so that no cell lies
 # more than about 150 um from a group. A point on a macro moves to the
-# nearer row above or below it. Each group holds two NAND2, two NOR2, two
+# nearer row above or below it, and places that the grid then leaves more
+# than 130 um from a group get a group of their own. Each group holds two NAND2, two NOR2, two
 # inverters, a two-input multiplexer and a scan flop, with every logic
 # input tied low and the outputs left open. The flop's data is tied low
 # and its reset high; its clock comes from the nearest clock gate of clk,
 # so that it runs only with that gate's registers, and the scan stitch
 # puts it on the chain of its strip.
 set ::spare_pitch 200.0
+set ::spare_reach 130.0
 set ::spare_logic {nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
   inv sg13g2_inv_2 inv sg13g2_inv_2 mux sg13g2_mux2_1}
 set ::spare_flop sg13g2_sdfrbpq_1
@@ -46,6 +48,15 @@ proc spare_inside {x y boxes} {
     }
   }
   return {}
+}
+
+# Distance from (x, y) to the nearest of the spare points so far
+proc spare_nearest {points x y} {
+  set nearest 1e9
+  foreach point $points {
+    set nearest [expr {min($nearest, hypot([lindex $point 2] - $x, [lindex $point 3] - $y))}]
+  }
+  return $nearest
 }
 
 proc spare_points {} {
@@ -84,6 +95,40 @@ proc spare_points {} {
       lappend points [list $column $row [snap_to_site $x] [snap_to_row $y]]
     }
   }
+
+  # A point moved off a macro goes to the nearer side, which can leave a
+  # channel or the strip beside a pair out of reach. Every place of the
+  # standard-cell area on a 20 um grid farther than spare_reach from all
+  # groups gets a group of its own, in scan order, numbered from column 100.
+  set extra 0
+  for {set y [expr {$core_y0 + 10.0}]} {$y < $core_y1 - $::row_height} {set y [expr {$y + 20.0}]} {
+    for {set x [expr {$core_x0 + 10.0}]} {$x < $core_x1 - 20.0} {set x [expr {$x + 20.0}]} {
+      if {[spare_inside $x $y $boxes] ne {}} {
+        continue
+      }
+      if {[spare_nearest $points $x $y] > $::spare_reach} {
+        lappend points [list [expr {100 + $extra}] 0 [snap_to_site $x] [snap_to_row $y]]
+        incr extra
+      }
+    }
+  }
+  # The strips between the pins and the macros hold the port cells, which
+  # the grid can miss where a strip is thinner than the halo; each pin
+  # farther than spare_reach from all groups gets one beside it too.
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    lassign [pin_centre $bterm] x y
+    set x [expr {max($core_x0 + 10.0, min([ord::dbu_to_microns $x], $core_x1 - 20.0))}]
+    set y [expr {max($core_y0 + $::row_height, min([ord::dbu_to_microns $y], $core_y1 - 2 * $::row_height))}]
+    if {[spare_inside $x $y $boxes] ne {}} {
+      continue
+    }
+    if {[spare_nearest $points $x $y] > $::spare_reach} {
+      lappend points [list [expr {100 + $extra}] 0 [snap_to_site $x] [snap_to_row $y]]
+      incr extra
+    }
+  }
+  puts "grade: [llength $points] spare points, $extra of them where the grid left a gap"
   return $points
 }
 
