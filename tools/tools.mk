@@ -10,6 +10,8 @@ WRITE_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --re
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIVALENCE_RTL_JOB := tools/equivalence_rtl.job
 EQUIVALENCE_LAYOUT_JOB := tools/equivalence_layout.job
+# The grade's layout holds spare flops that nothing reads
+EQUIVALENCE_SPARE_JOB := tools/equivalence_layout_spare.job
 EQUIVALENCE = eqcheck --config
 DROP_OUTPUT = tclsh tools/drop_output.tcl
 
