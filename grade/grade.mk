@@ -68,7 +68,8 @@ GRADE_EQ_NETLIST ?= $(GRADE_LAYOUT_DIR)/final.v
 .PHONY: grade-equivalence
 grade-equivalence: $(GRADE_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
-		NETLIST=$(GRADE_EQ_NETLIST) EQ_DIR=$(GRADE_DIR)/equivalence
+		NETLIST=$(GRADE_EQ_NETLIST) EQ_DIR=$(GRADE_DIR)/equivalence \
+		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
 
 # Own checks, route gate and hand-off views of the grade's layout
 include grade/checks.mk
