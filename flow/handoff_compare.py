@@ -129,12 +129,14 @@ def log_sections(path):
     return lines[start + 1:check], [line.strip() for line in lines[check + 1:end] if line.strip()]
 
 
-def compare_written(ours, theirs):
+def compare_written(ours, theirs, fast_hold=False):
     """The constraints as both sessions' timers hold them, written back out.
 
     At the slow corner they must be equal. At the fast corner the project's
     budgets name the register at that corner's mean arrival, so the
-    reference pins may differ there and nothing else may.
+    reference pins may differ there and nothing else may. With fast_hold
+    the hand-off file's -min delays name the fast corner's registers, so at
+    the slow corner the reference pins of -min delays may differ too.
     """
     texts = []
     for path in (ours, theirs):
@@ -153,6 +155,13 @@ def compare_written(ours, theirs):
                           - set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", "\n".join(texts[0]))))
             print(f"note: {ours} equals {theirs} apart from the reference pins, which the project's "
                   f"constraints choose at this corner ({', '.join(pins)})")
+            return []
+    if fast_hold and "-slow-" in ours:
+        plain = [[re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line)
+                  if " -min " in line else line for line in text] for text in texts]
+        if plain[0] == plain[1]:
+            print(f"note: {ours} equals {theirs} apart from the reference pins of the -min delays, "
+                  f"which the hand-off constraints take from the fast corner")
             return []
     for number, (line_ours, line_theirs) in enumerate(itertools.zip_longest(*texts), start=1):
         if line_ours != line_theirs:
@@ -211,7 +220,8 @@ def compare_constraints(arguments):
         if setup_check:
             print(f"note: check_setup in {path} gives as with the project's constraints: "
                   + "; ".join(line for line in setup_check))
-        misses.extend(compare_written(path[:-len(".log")] + ".sdc", project_path[:-len(".log")] + ".sdc"))
+        misses.extend(compare_written(path[:-len(".log")] + ".sdc", project_path[:-len(".log")] + ".sdc",
+                                      arguments.hold_reference == "fast"))
     if misses:
         for line in misses:
             print(line)
@@ -261,6 +271,8 @@ def main():
     constraints.add_argument("--slack", nargs="+", required=True)
     constraints.add_argument("--log", nargs="+", required=True)
     constraints.add_argument("--table")
+    constraints.add_argument("--hold-reference", choices=["slow", "fast"], default="slow",
+                             help="corner whose reference registers the hand-off file's -min delays name")
     parasitics = commands.add_parser("parasitics", help="hand-off SPEF files against the sign-off's")
     parasitics.add_argument("--ours", nargs="+", required=True)
     parasitics.add_argument("--theirs", nargs="+", required=True)

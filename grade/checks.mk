@@ -67,7 +67,7 @@ grade-check-route:
 # The folder is emptied first, because views older than the layout would
 # pass as new while its files are taken as old.
 grade_handoff_vars := $(grade_layout_vars) CHECK_DIR=$(GRADE_CHECK_DIR) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
-  SIGNOFF_PARASITICS=$(GRADE_SIGNOFF_DIR)/parasitics POWER_PERIOD_NS=$(GRADE_PERIOD_NS)
+  SIGNOFF_PARASITICS=$(GRADE_SIGNOFF_DIR)/parasitics POWER_PERIOD_NS=$(GRADE_PERIOD_NS) HANDOFF_FAST_REFERENCE=1
 .PHONY: grade-handoff grade-handoff-views grade-handoff-spef-check grade-lef-check grade-antenna
 
 grade-handoff:
@@ -88,7 +88,7 @@ grade-handoff-views: handoff-views $(ANTENNA_REPORT) $(POWER_REPORT) $(HANDOFF_S
 		--block $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/block_fast.tsv \
 		--model $(HANDOFF_CHECK_DIR)/model_slow.tsv $(HANDOFF_CHECK_DIR)/model_fast.tsv
 	python3 eco/handoff_pending.py --pending signoff/pending --key $(TOP)_170_handoff_hold -- \
-		--table $(HANDOFF_CHECK_DIR)/constraints.rst \
+		--table $(HANDOFF_CHECK_DIR)/constraints.rst --hold-reference fast \
 		--slack $(HANDOFF_SLACK) --log $(filter %-handoff.log,$(HANDOFF_SLACK:.tsv=.log))
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --target grade-handoff \
 		--output $(HANDOFF_DIR)/manifest.csv $(HANDOFF_VIEWS)
