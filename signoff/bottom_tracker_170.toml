@@ -220,9 +220,9 @@ needs = ["build/grade/layout/final_slack.txt", "build/grade/layout/global_route_
 
 [[fault]]
 name = "overflow_above_pending"
-build = "python3 tests/faults/set_figure.py build/grade/layout/global_route_overflow.txt overflow_tracks repaired 40"
+build = "python3 tests/faults/set_figure.py build/grade/layout/global_route_overflow.txt overflow_tracks repaired 100"
 command = "make grade-check-route"
-says = "repaired global route 40 tracks over the adjusted capacity"
+says = "repaired global route 100 tracks over the adjusted capacity"
 needs = ["build/grade/layout/final_slack.txt", "build/grade/layout/global_route_overflow.txt"]
 
 [[fault]]
