@@ -239,8 +239,11 @@ signoff-grade:
 	$(MAKE) check-release-def
 	rm -rf $(GRADE_DIR)/synth $(GRADE_DIR)/layout $(GRADE_DIR)/checks $(GRADE_DIR)/handoff $(SIGNOFF_LOGS)/$(TOP)_170.log
 	$(MAKE) grade
+	$(MAKE) grade-check-route
+	$(MAKE) grade-equivalence
 	$(MAKE) grade-checks
 	$(MAKE) grade-handoff
+	$(MAKE) grade-kit-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	taskset -c $(GRADE_SIGNOFF_CPUS) signoff run signoff/$(TOP)_170.toml -j $(GRADE_SIGNOFF_JOBS) \
 		2>&1 | tee $(SIGNOFF_LOGS)/$(TOP)_170.log
