@@ -3,13 +3,17 @@
 
 usage: closure_classes.py TIMING_DIR
        closure_classes.py --table TABLE
+       closure_classes.py --macros TIMING_DIR MACRO_CLOCK
 
 TIMING_DIR is the sign-off run's timing folder (OUT/timing). Each class
 prints its worst endpoint line from the run's sta.tsv, for the closure
 record in runs/closure.rst. TABLE is one such endpoint table of the
 functional mode, as flow/path_classes.tcl writes it for a layout stage;
 its setup classes are printed, and its hold classes where it has hold
-lines. An unparsed slack line, or a class with no endpoint, fails.
+lines. MACRO_CLOCK is a layout's record of each macro's early clock
+(macro_clock.txt); each macro's amount is printed beside its worst read,
+control pin and address or data setup at slow and its hold at fast. An
+unparsed slack line, or a class with no endpoint, fails.
 """
 import os
 import re
@@ -25,6 +29,8 @@ SETUP_CLASSES = [
     ("bottom picker and seabed update", lambda s, e: e.startswith(("u_picker.", "u_seabed."))),
     ("record output and skid buffer", lambda s, e: e.startswith("u_output.")),
     ("host registers", lambda s, e: e.startswith("u_host.") and not s.startswith("ahb_")),
+    ("macro control pins", lambda s, e: re.search(r"u_macro/A_(MEN|WEN|REN)$", e)),
+    ("macro address and data pins", lambda s, e: re.search(r"u_macro/A_(ADDR|DIN|BM)\[", e)),
 ]
 INPUTS = [
     ("input ports bf_*", ("bf_",)),
@@ -38,6 +44,7 @@ OUTPUTS = [
 ]
 HOLD_CLASSES = [
     ("into the macros", lambda s, e: "u_macro/" in e),
+    ("macro reads into the read registers", lambda s, e: "u_macro/A_DOUT" in s),
     ("scan paths", lambda s, e: e.endswith("/SCD")),
 ]
 
@@ -109,7 +116,42 @@ def hold_classes(slacks):
     worst(hold, "all")
 
 
+def macro_table(timing, record):
+    """Each macro's early clock (the layout's record) beside its worst paths."""
+    early = {}
+    for line in open(record):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            raise SystemExit(f"FAIL: unparsed line of {record}: {line.rstrip()}")
+        early[fields[0]] = float(fields[3])
+    if not early:
+        raise SystemExit(f"FAIL: no macro in {record}")
+    _, slow = read_run(os.path.join(timing, "func", "slow_1p08V_125C", "sta.tsv"))
+    _, fast = read_run(os.path.join(timing, "func", "fast_1p32V_m40C", "sta.tsv"))
+    columns = [
+        ("read, slow", slow, "max", lambda macro, s, e: s.startswith(macro + "/A_DOUT")),
+        ("control pins, slow", slow, "max", lambda macro, s, e: re.match(re.escape(macro) + r"/A_(MEN|WEN|REN)$", e)),
+        ("address and data, slow", slow, "max", lambda macro, s, e: re.match(re.escape(macro) + r"/A_(ADDR|DIN|BM)\[", e)),
+        ("into the macro, fast hold", fast, "min", lambda macro, s, e: e.startswith(macro + "/")),
+        ("read, fast hold", fast, "min", lambda macro, s, e: s.startswith(macro + "/A_DOUT")),
+    ]
+    print("macro\tearly_ns\t" + "\t".join(label for label, *_ in columns))
+    for macro in sorted(early):
+        figures = []
+        for label, rows, side, test in columns:
+            values = [row[3] for row in rows if row[0] == side and test(macro, row[5], row[4])]
+            if not values:
+                raise SystemExit(f"FAIL: no endpoint of '{label}' for {macro}")
+            figures.append(f"{min(values):+.3f}")
+        print(f"{macro}\t{early[macro]:.3f}\t" + "\t".join(figures))
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--macros":
+        macro_table(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) == 3 and sys.argv[1] == "--table":
         clocks, slacks = read_run(sys.argv[2])
         print("func, slow, setup")
@@ -119,7 +161,7 @@ def main():
             hold_classes(slacks)
         return
     if len(sys.argv) != 2:
-        raise SystemExit("usage: closure_classes.py TIMING_DIR | --table TABLE")
+        raise SystemExit("usage: closure_classes.py TIMING_DIR | --table TABLE | --macros TIMING_DIR MACRO_CLOCK")
     timing = sys.argv[1]
 
     clocks, slacks = read_run(os.path.join(timing, "func", "slow_1p08V_125C", "sta.tsv"))
