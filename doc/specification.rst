@@ -818,8 +818,9 @@ gate and macro pins are not changed.
 
 The retiming adds 992 flops, 10,616 to 11,608, and synthesis at 5.88 ns
 gives 54,487 cells against 53,373 for release 1.1's RTL (``make
-grade-synth`` and ``make grade-trial``). Fifteen ``clk`` chains of 755 or
-756 flops result (``make place`` of the grade's netlist), under the 1,000
+grade-synth`` and ``make grade-trial``). With the 130 spare flops
+(Spare cells below) the fifteen ``clk`` chains hold 764 or 765 flops and
+the ``hclk`` chain 275 (``make grade`` of commit 8c71579), under the 1,000
 limit.
 
 =============================================================== ===========
@@ -890,3 +891,172 @@ one fewer than the table. In the workload run of ``make grade-sim`` it
 prints ``FIGURE ping_cycles 33811`` for the grade's sources. The same
 target on release 1.1's sources, before the retiming patch was added,
 printed 33,809.
+
+Targets
+~~~~~~~
+
+Everything that release 1.1 meets still holds, with these changes. The
+limits of the grade's sign-off level, ``bottom_tracker_170``, are in
+``signoff/bottom_tracker_170.limits.toml``, which is locked.
+
+========================================== ====================== ============================================
+Item                                       Release 1.1            Release 2.0
+========================================== ====================== ============================================
+Core clock ``clk``, mode ``func``          6.45 ns                5.88 ns (170.07 MHz), uncertainty 190 ps
+                                                                  setup and 50 ps hold as before
+``hclk``, scan shift                       20 ns, 40 ns           unchanged
+Port budgets ``bf_*``, ``rec_*``,          2.9, 2.6, 9 / 8,       unchanged: the chip's clock-to-output and
+``ahb_*``, scan                            10 ns                  wire delays do not shrink with the period
+Setup with the kit's own Liberty edition   +0.232 ns, not a       at least 0 at both corners and in both
+(hand-off timer)                           target                 modes
+Input antenna ratio, block side            55.17 (listed)         at most 50 at every input
+Outline, pins, pin order                   release 1.0's          the same: the LEF's size and every pin's
+                                                                  shapes equal release 1.0's
+Spare cells                                none                   groups over the standard-cell area, one
+                                                                  within about 150 um of any cell
+========================================== ====================== ============================================
+
+Ping throughput (34,000 cycles), vote latency (10 cycles), cells, sixteen
+chains of at most 1,000 flops, gated flops at least 95%, idle power at
+most 15% of the sustained workload, static drop at most 3%, slices within
+5 um, DRC, LVS, antennas and timing models within 20 ps of the block stay
+as for release 1.0. Power at the sustained workload rises with the clock
+and is recorded.
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The kit fixes the macros' access at 5.47 ns at slow with the late derate,
+so at 5.88 ns the read path has 5.88 - 0.19 uncertainty - 5.47 - 0.33
+scan flop setup - 0.05 clock derate, about -0.16 ns, and no RTL change
+helps it. Each macro's clock pin is therefore reached earlier than the
+registers of its pair's gated subtree, by an amount E. E adds to the
+slack of the read paths (macro to read registers, and the seabed word
+into the update), takes from the paths into the macros' address, data and
+control pins at slow, adds to hold into those pins at fast, and takes
+from hold of the read paths at fast.
+
+The trial's global routing of release 1.1's netlist at 5.88 ns with
+propagated clocks and no early clock (runs/trial-170.rst, run trial-grt)
+gave these worst slacks. They set E:
+
+============================================== ============ ====================================
+Path, corner                                   Slack (ns)   Bound on E
+============================================== ============ ====================================
+Peak-list macro read, slow                     -0.145       E >= 0.145 + m
+Seabed macro read into the update, slow        -0.127       E >= 0.127 + m
+Address pins, slow                             +0.708       E <= 0.708 - m
+Data pins (DIN), slow                          +0.817       E <= 0.817 - m
+Control pins (``A_MEN``, ``A_WEN``,            +0.880       E <= 0.880 - m
+``A_REN``), slow
+Pair's clock gate enable, slow                 +0.758       none: the gate is not early
+Hold into the macros, fast                     +0.242       none: an early clock adds to it
+Hold of the read paths (DOUT), fast            +1.77        E <= 1.77 - m
+============================================== ============ ====================================
+
+m is a margin for the placement's scatter and for the kit's Liberty
+edition, which reads 0.09 to 0.17 ns less than the open platform's on
+logic paths (runs/closure.rst, Liberty editions); we take m = 0.15 ns.
+E must then lie between 0.295 and 0.558 ns, and the target is 0.40 ns.
+
+The gate enable is left out of the window because the early amount is
+taken below the gate: the layout hook after the clock tree moves each
+macro's clock pin onto a buffer of its own, driven from the ancestor of
+its pair's leaf whose arrival is closest to 0.40 ns before the mean of the
+registers on the same gate. The gate itself and its enable see the
+ordinary tree. Since the issue and stall registers are copied into each
+bank's channel (Retiming, Bank issue and stall), the control pins and the
+gate enable are driven from registers beside the macros, and their logic
+no longer crosses the die.
+
+The tree offers the early amounts at its levels only, and the buffer
+(``sg13g2_buf_2``, ``_4`` or ``_8``) is sized by the load. The achieved
+amount of each macro is written to ``build/grade/layout/macro_clock.txt``
+and given in runs/closure-170.rst with the read slack that it gave.
+
+Path budgets at 5.88 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are set at slow with the kit's Liberty edition, since the
+chip times the block with it, and the release 1.1 figures are its
+sign-off's (runs/eco-1.rst).
+
+============================================ ========== ================================ ===========================================
+Path class                                   1.1 slack  Budget at 5.88 ns                How it is met
+============================================ ========== ================================ ===========================================
+Peak-list macro read into the read registers +0.434     5.88 - 0.19 - 5.47 - 0.33 - 0.05 early macro clock of about 0.40 ns
+                                                        + E
+Seabed macro read into the update            +0.492     as above, with the update logic  early macro clock
+Vote window and tolerance bounds             +0.581     one product or one clamp a stage bounds over two stages (Retiming)
+Vote comparators and counts                  +0.341     5.88 - 0.19 - setup, fanout 24   bounds registered once per comparator half
+Record output (alarm compare)                +0.419     one stage from registered        alarm flag in the picker's record stage
+                                                        classes
+``rec_tready`` into the output stage         +0.354     5.88 - 2.6 - 0.19 = 3.09 ns      skid control and ``popped`` only
+Lane window, sums and threshold              +0.619     one adder or one product a stage threshold product over two stages
+Clock gate enables                           +0.761     5.88 - 0.19 - gate setup         issue and stall copies in each channel
+Reset recovery                               +0.563     5.88 - 0.19 - recovery           the core reset tree built for the grade
+Input ports ``bf_*``                         +1.042     5.88 - 2.9 - 0.19 = 2.79 ns      first cell beside each pin
+Output ports ``rec_*``, ``bf_tready``        +0.9       5.88 - 2.6 (2.9) - 0.19          none
+Host bus, crossings, scan ports              several ns unchanged (``hclk``, bounds)     none
+============================================ ========== ================================ ===========================================
+
+Spare cells
+~~~~~~~~~~~
+
+For a later metal-only change the layout places groups of spare cells,
+after the macros are placed and before global placement, as fixed
+``dont_touch`` instances (``grade/layout.tcl``):
+
+* Each group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+  ``sg13g2_inv_2``, one ``sg13g2_mux2_1`` and one scan flop
+  ``sg13g2_sdfrbpq_1``, with two tie-low cells and one tie-high cell: 11
+  cells. Every logic input is tied low and every output is left open.
+* The flop's data is tied low and its reset high. Its clock is the output
+  of the nearest clock gate of ``clk``, so it toggles only with that gate's
+  registers and draws no clock power between pings. Its test enable is on
+  ``scan_en``, and the scan stitch puts it on the chain of its strip like
+  any other flop, so the design stays fully scanned and the flop is shifted
+  before anyone uses it.
+* The groups sit on a grid of 200 um over the core. A grid point that
+  falls on a macro or its halo moves to the nearer free row above or
+  below. Every point of a 20 um grid over the standard-cell area that is
+  then more than 130 um from all groups gets a group of its own, and so
+  does every pin more than 130 um from all groups, since the strips
+  between the pins and the macros can be thinner than the halo.
+
+The layout writes each group's name, place and clock net to
+``build/grade/layout/spares.txt``; runs/grade-4-spares.txt is that record
+of the grade's layout. ``make grade-check-spares`` checks the
+groups' make-up, ties, open outputs, clocks, chains and test enables, and
+the distance from every placed cell to the nearest group, against 150 um.
+The grade's layout has 130 groups (1,430 cells, 130 flops on 16 clock
+gates), and the farthest cell is 140.0 um from a group (make grade of
+commit 8c71579).
+
+Input cells
+~~~~~~~~~~~
+
+Each input's first cell is placed beside its pin after the port buffers
+are inserted and placed there again before each legalization, so that the
+tree and repair stages can't carry it away; it is ``dont_touch`` except
+for ``scan_en``'s, whose tree needs its size. The metal between the pin
+and the first gate then stays short, and every input's block-side antenna
+ratio is at most 50 in the hand-off's antenna report (``make
+grade-antenna``).
+
+What is measured where
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command measures timing of both modes at slow, typical and
+fast with its own extraction, electrical rules, clocks, constraints
+against the limits, port budgets, DRC, LVS, static drop, power, the
+testbench and its coverage, mutants, equivalence of the netlist with the
+RTL, the frozen outline and pins against the locked limits, and the
+project's faults. The project's own checks measure what it does not: slice
+placement, gated flops, idle power, the chains with the spare flops in
+them (scan shift), the four-state reset, clock gate test enables, the
+spare cells, every input's antenna ratio against 50, timing with the
+kit's Liberty edition (``make grade-kit-timing``), the LEF against release
+1.0's, the hand-off views against the block, the route gate, and the
+checksums of releases 1.0 and 1.1, which ``make signoff`` rebuilds before
+the grade.
