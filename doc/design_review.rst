@@ -233,3 +233,84 @@ as follows:
 * The plan's flop count was low. The ECO adds about 74 flops and 150 to
   200 logic cells.
 * About nine of the new flops are not behind a clock gate.
+
+Release 2.0, the 170 MHz grade
+------------------------------
+
+The plan of the 170 MHz grade (Specification, Release 2.0) was reviewed
+the same way against the requirements, the released Specification,
+Interface specification and RTL, ECO 1's patch, release 1.1's slack by
+class and the Liberty of the SRAMs and clock gates. The review followed a
+normal ping, the alarm's order, the early macro clock at slow and fast,
+scan, and the budgets. The last column names the test or run that covers
+each finding; the runs are recorded in runs/trial-170.rst,
+runs/closure-170.rst and runs/release-2.0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A first draft scaled the port budgets with the period (2.64 and
+       2.37 ns outside the block), while the requirements give 2.9 and
+       2.6 ns of clock-to-output and chip wire, which do not shrink. The
+       sign-off checks the constraints against the same limits, so nothing
+       would have caught it. With 2.6 ns, ``rec_tready`` has 3.09 ns inside
+       the block, and release 1.1's path (3.31 ns) fails by about 0.22 ns.
+     - Serious
+     - The limits keep 2.9 and 2.6 ns. ``rec_tready`` drives only the
+       output stage's control and the ``popped`` flop (Specification,
+       Release 2.0, Retiming).
+     - The sign-off's ``sdc`` check of the port budgets at 5.88 ns, and
+       ``rec_tready``'s worst path in runs/closure-170.rst: +0.334 ns of its 3.09 ns with the sign-off's Liberty edition, +0.210 ns with the kit's
+   * - G2
+     - Registering the alarm occurrence alone leaves a cycle in which
+       PING_DONE's request goes first; with an ``hclk`` edge between the
+       two requests, IRQ_STATUS shows PING_DONE without OBSTACLE_ALARM.
+     - Serious
+     - The pop is registered once, beside the popped record's alarm and
+       last flags, and both events come from that register.
+     - ``alarm_order`` on the grade's RTL in the simulator with its random
+       synchronizer cycle (``make grade-sim``: 12 of 12 runs pass, ``alarm_order`` among them), and in the sign-off's
+       bench
+   * - G3
+     - With the macros clocked about 0.4 ns early, the control pins
+       ``A_MEN``, ``A_WEN`` and ``A_REN`` (+0.3 to +0.45 ns of setup) and
+       the pair's clock gate enable (+0.761 ns in release 1.1, about -0.21
+       ns with the cut and an early gate) would fail, since they share
+       their logic and the gate sits above the macros in the tree.
+     - Serious
+     - The issue and stall registers are copied into each bank's channel,
+       the early amount is taken below the pair's gate, and it is derived
+       from the read path, the control pins and the gate enable at slow
+       and from hold at fast (Specification, Release 2.0, Early macro
+       clock).
+     - runs/closure-170.rst, classes at both corners and with both Liberty
+       editions: at slow the control pins +0.996 ns, address and data +1.110 ns and the clock gate enables +1.150 ns (kit's edition +0.887, +1.024 and +1.082); at fast hold into the macros +0.184 ns (+0.170)
+   * - G4
+     - The plan's budgets used the open platform's Liberty edition, which
+       reads 0.09 to 0.17 ns more on logic paths than the kit's, with which
+       the chip times the block. The lane window class, about +0.05 ns
+       after the cut, then ends at -0.04 to -0.12 ns.
+     - Serious
+     - The budgets are set with the kit's edition, and the lane's
+       greater-of and threshold product move one stage later (one cycle
+       more on the ping, 33,811 cycles).
+     - ``make grade-kit-timing`` and ``make grade-kit-classes``, the
+       hand-off timer with the kit's edition by class: setup +0.0011 ns at slow and hold +0.0616 ns at fast in ``func``; the lane window class +0.276 ns
+   * - G5
+     - A spare flop with tied inputs and no scan connection escapes test
+       until a later change uses it, and the placed-design check requires
+       every scan flop on one of the sixteen chains.
+     - Serious
+     - Each spare flop is a scan flop on the nearest chain of its domain,
+       clocked from a clock gate's output, with data and reset tied.
+     - ``make grade-checks``: the scan shift through all sixteen chains
+       with the 130 spare flops in them, the placed-design check, and the
+       spare check (every spare flop on a chain of ``clk``, on a gate's
+       output, with ``scan_en`` at its test enable)
