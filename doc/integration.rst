@@ -108,6 +108,80 @@ What changes for the chip:
   the limit left, so no diode at that pin is expected; the chip's repair
   still decides.
 
+Release 2.0 (the 170 MHz grade)
+-------------------------------
+
+Release 2.0 is a new layout of release 1.1's function for a core clock of
+5.88 ns (Specification, Release 2.0). ``make grade-handoff`` writes the
+same set of views from the grade's routed design (``build/grade/layout``)
+into ``build/grade/handoff``, through the release's hand-off rules, with
+the same checks: timing models against the block, stand-alone constraints
+against the project's, parasitics against the grade's sign-off run
+(``make grade-handoff-spef-check``), the power report and the antenna
+report. As for release 1.1, the chip takes one release's views as a whole.
+
+For the chip's floorplan nothing changes. ``make grade-lef-check``
+compares the grade's LEF abstract with release 1.0's: the same size,
+2,116.8 x 1,587.6 um, and all 385 pins equal in direction, use and shapes.
+The ports, the record format and the supply straps are those of release
+1.0.
+
+What changes for the chip:
+
+* Clock. ``clk`` is 5.88 ns in mode ``func``; ``hclk`` and the shift
+  clock are unchanged, and so are the port budgets (2.9 ns at ``bf_*``,
+  2.6 ns at ``rec_*``, 9 and 8 ns at the host bus). The project's
+  constraints for the grade are ``bottom_tracker_170.sdc``, which sets the
+  period and reads the block's file; the hand-off copies it as
+  ``bottom_tracker.sdc``.
+* Constraints. In the grade's stand-alone constraints each ``-min`` port
+  delay names the register that the project's constraints choose at the
+  fast corner, and each ``-max`` delay the one that they choose at slow.
+  Hold at fast and setup at slow then equal the project's in both modes
+  (``constraints.rst`` in the hand-off's ``check`` folder; 0.0 ps in every
+  row). Releases 1.0 and 1.1 keep the slow corner's registers throughout.
+* Timing with the kit's Liberty edition. The hand-off timer reads the
+  block with the kit's edition at both corners and in both modes, and
+  ``make grade-kit-timing`` requires setup and hold of at least 0 in
+  each: +0.0011 ns of setup at slow and +0.0616 ns of hold at fast in
+  ``func`` (make grade-handoff of commit 0916da1). The setup margin with
+  that edition is small; runs/closure-170.rst gives it by class.
+* Power. The sustained workload takes 99.622 mW of standard-cell power at
+  the typical corner (85.455 mW in release 1.1), and idle 2.141 mW,
+  2.15% of it.
+* Antennas. The first cell of every input sits beside its pin, and every
+  input's block-side ratio is at most 50; the largest is 27.16 at
+  ``bf_tdata[122]``. The nine inputs that releases 1.0 and 1.1 listed
+  read (``make grade-antenna``):
+
+  =============== =========== ===========
+  Pin             Release 1.0 Release 2.0
+  =============== =========== ===========
+  ``scan_mode``   195.72      13.00
+  ``scan_in[12]`` 166.16      14.87
+  ``scan_in[13]`` 194.39      15.71
+  ``scan_in[14]`` 141.80      15.71
+  ``hresetn``     130.98      13.90
+  ``rst_n``       114.73      4.49
+  ``scan_en``     3.31        4.49
+  ``rec_tready``  38.30       13.01
+  ``bf_tvalid``   14.12       14.12
+  =============== =========== ===========
+
+* Spare cells. 130 groups of spare cells (Specification, Release 2.0,
+  Spare cells) lie in the block for a later metal-only change. Their
+  names start with ``spare_``, their places and clock nets are in
+  ``build/grade/layout/spares.txt`` (a copy is runs/grade-4-spares.txt),
+  and each spare flop is on a scan
+  chain: the fifteen ``clk`` chains hold 764 or 765 flops, the 130 spare
+  flops among them, and the ``hclk`` chain 275.
+* Macros. The north-east seabed pair sits four rows (15.12 um) lower than
+  in release 1.0. In release 1.0 its upper macro ran up to the core's
+  north edge under ``scan_in[13]`` and ``scan_in[14]``; three rows now lie
+  between its halo and the edge, where those inputs' first cells sit. The
+  chip sees no difference, since the abstract blocks every layer that the
+  block uses over the whole die.
+
 Parasitics
 ----------
 
