@@ -354,6 +354,9 @@ It stays an open item, listed in the README with the reason "tool: the
 mutant step's copy with no mutant on resets TOL_SLOPE from a net that
 Verilator never sees fall at time zero, so the second draw cannot run on
 the locked bench".
+The draw was tried again on 2026-12-24 with the same sign-off version
+(1.6d) on the sources of commit 77da219, and stopped the same way, at
+563.710 ns of the ``settings`` run with VOTE reading 00030004.
 
 The 170 MHz grade
 -----------------
@@ -392,3 +395,26 @@ sequencer's last-slot compare was replaced as proved equivalent, since the
 slot never passes 1,024. The three survivors are those of the table
 above: the log-amplitude bit in the peak writer, the read enable of a
 peak-list macro stuck high, and the seabed clock gate's enable stuck high.
+
+The grade's whole sign-off run on its layout (runs/closure-170.rst) ran
+the bench (16 of 16 items, the twelve runs and the threshold bench's two
+seeds), coverage (100.0% of lines and branches by the grade's own bench),
+mutants (93.3% over all modules and 90.0% in control logic by the own
+bench, the same three survivors as above) and the gate-level simulation of
+the routed netlist (24 of 24 items), all passing.
+
+Equivalence of the grade's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-equivalence`` proves the grade's synthesized netlist equal
+to its RTL as for the releases, and its routed netlist equal to the
+synthesized one. The routed netlist holds 130 spare flops (Specification,
+Release 2.0, Spare cells) that have no partner in the synthesized netlist,
+so the releases' job, which pairs registers one to one, ends with no
+answer (exit 2, registers without partner), and that step fails. The
+grade's step therefore lets registers pair freely and asks that both
+netlists agree after their first ticks (mode ``settled``), which says less
+than a pairing from the first frame. The check's key for registers that
+nothing reads needs every register to have a reset and can't be used
+here (tools/README.rst).
+
