@@ -26,6 +26,13 @@ route-7      uncommitted  detailed routing   +0.308   0         +0.084    1     
 route-8      a5fb639      detailed routing   +0.356   0         +0.069    1          0     1,237,445
 route-9      uncommitted  detailed routing   +0.204   0         +0.048    3          0     1,263,744
 eco-1        de31de9      ECO, routed        +0.429   0         +0.072    19         0     1,245,698
+trial-place  af1067a      detailed placement -0.122   n/r       n/a       n/a        n/a   n/r
+trial-grt    af1067a      global routing     -0.145   n/r       +0.068    n/r        n/a   n/r
+settings-grt fb43395      global routing     +0.095   n/r       +0.060    9          n/a   n/r
+grade-1      0b295a5      detailed routing   +0.185   0         +0.055    47         0     n/r
+grade-2      uncommitted  detailed routing   +0.225   0         +0.051    37         0     not kept
+grade-3      uncommitted  detailed routing   +0.201   0         +0.055    64         0     1,347,065
+grade-4      8c71579      detailed routing   +0.068   0         +0.050    39         0     1,330,454
 ============ ============ ================== ======== ========= ========= ========== ===== ===========
 
 Overflow is that of the first global route, in tracks over the adjusted
@@ -48,3 +55,25 @@ its slack and hold are the stage's own timer on extracted nominal
 parasitics, its overflow that of its incremental global route (11 tracks
 after its repair), and its cell area the sign-off's. ``eco-1.rst`` records
 it, and ``release-1.1.rst`` the two runs of release 1.1.
+
+The runs from ``trial-place`` on are the 170 MHz grade's, at 5.88 ns,
+with eight layout threads. ``trial-place`` and ``trial-grt`` laid out
+release 1.1's RTL with the release's settings, and ``settings-grt`` the
+same netlist with the grade's settings (runs/trial-170.rst, which gives
+each class). ``grade-1`` to ``grade-4`` are the grade's RTL with the
+grade's settings, and differ only in the spare groups: ``grade-1`` has the
+200 um grid alone (the farthest cell 193.8 um from a group, in a run of
+that grid at four threads), ``grade-2`` adds a group wherever a 20 um grid
+point is more than 130 um from all groups (126 groups, the farthest cell
+166.0 um, in
+the port cells of the north-east corner), ``grade-3`` the same at 110 um
+(173 groups, 168.3 um, and more overflow), and ``grade-4`` the 130 um fill
+with a group beside each pin farther than 130 um too (130 groups, 140.0
+um). ``grade-4`` is the grade's layout; runs/closure-170.rst gives its
+sign-off by class and runs/release-2.0.rst its release runs. Their
+overflow is after the first global route; after the repair it was 66,
+35, 73 and 48 tracks. ``grade-1``'s figures are those of CI's run of
+0b295a5, and its cell area was not recorded; ``grade-2``'s folder was
+overwritten by ``grade-4``. Cell areas of the grade's runs are the
+router's design area less the macros.
+

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ac37224 (tag ``v1.0``). It was built and judged in
+Release 1.0 is commit ac37224. It was built and judged in
 two steps, both in a clean clone of that commit whose ``build`` folder
 started empty.
 

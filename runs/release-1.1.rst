@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit de31de9 (tag ``v1.1``): release 1.0 with ECO 1
+Release 1.1 is commit de31de9: release 1.0 with ECO 1
 (Specification, ECO 1; runs/eco-1.rst). It was built and judged in two
 steps, both in a clean clone of that commit whose ``build`` folder started
 empty.
