@@ -17,6 +17,24 @@ bottom_tracker,setup_slack_ns,0.334187
 bottom_tracker,synth_cells,52744
 bottom_tracker,timed_endpoints,45193
 bottom_tracker,wire_length_um,4.69688e+06
+bottom_tracker_170,bench_busy_end_ns,397838
+bottom_tracker_170,bench_busy_start_ns,208.7
+bottom_tracker_170,bench_idle_end_ns,422366
+bottom_tracker_170,bench_idle_start_ns,398846
+bottom_tracker_170,bench_ping_cycles,33811
+bottom_tracker_170,cell_area_um2,1.33045e+06
+bottom_tracker_170,core_area_um2,3.28107e+06
+bottom_tracker_170,die_area_um2,3.36063e+06
+bottom_tracker_170,excepted_endpoints,464
+bottom_tracker_170,exceptions,10
+bottom_tracker_170,hold_slack_ns,0.085973
+bottom_tracker_170,max_delays_ns,5.88
+bottom_tracker_170,period_ns,5.88
+bottom_tracker_170,power_mw,91.5775
+bottom_tracker_170,setup_slack_ns,0.111514
+bottom_tracker_170,synth_cells,54475
+bottom_tracker_170,timed_endpoints,49820
+bottom_tracker_170,wire_length_um,4.67353e+06
 bottom_tracker_alarm,bench_busy_end_ns,436359
 bottom_tracker_alarm,bench_busy_start_ns,209.6
 bottom_tracker_alarm,bench_idle_end_ns,463226
