@@ -95,7 +95,6 @@ the configuration, the idle-power fault included.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  slack        42 of 42 items passed, 182 s
     PASS  frozen       3 of 3 items passed, 317 s
     PASS  clocks       16 of 16 items passed, 344 s
