@@ -63,11 +63,13 @@ grade-trial: $(ALARM_SRC)/patched
 		LAYOUT_NETLIST=$(GRADE_TRIAL_DIR)/synth/$(TOP).v LAYOUT_SDC=$(GRADE_SDC)
 
 # Equivalence: the grade's RTL against its netlist, and that against the
-# layout's last netlist (GRADE_EQ_NETLIST, the routed one by default)
+# layout's last netlist (GRADE_EQ_NETLIST, the routed one by default). The
+# rule brings the netlist up to date first, so it takes the grade's
+# constraints too, or it would synthesize again with release 1.0's.
 GRADE_EQ_NETLIST ?= $(GRADE_LAYOUT_DIR)/final.v
 .PHONY: grade-equivalence
 grade-equivalence: $(GRADE_SRC)/patched
-	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_SYNTH_DIR) SDC=$(GRADE_SDC) \
 		NETLIST=$(GRADE_EQ_NETLIST) EQ_DIR=$(GRADE_DIR)/equivalence \
 		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
 
