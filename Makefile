@@ -142,6 +142,9 @@ include eco/alarm_checks.mk
 # Release 2.0, the 170 MHz grade
 include grade/grade.mk
 
+# ECO 2, the ping number, on release 2.0
+include eco/ping_number.mk
+
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
 check-route:
