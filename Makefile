@@ -190,6 +190,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/logs
 # ECO database against that of eco-1's
 RELEASE_DEF ?= $(LAYOUT_DIR)/final.def
 ALARM_RELEASE_DEF ?= $(ALARM_DIR)/final.def
+GRADE_RELEASE_DEF ?= $(GRADE_LAYOUT_DIR)/final.def
 
 # $(1) is the DEF and $(2) the file with its checksum
 define check_def
@@ -201,12 +202,15 @@ define check_def
 	echo "$@: PASS ($(1) equals the DEF of $(2), sha256 $$actual)"
 endef
 
-.PHONY: check-release-def check-alarm-def
+.PHONY: check-release-def check-alarm-def check-grade-def
 check-release-def:
 	$(call check_def,$(RELEASE_DEF),runs/route-8.def.sha256)
 
 check-alarm-def:
 	$(call check_def,$(ALARM_RELEASE_DEF),runs/eco-1.def.sha256)
+
+check-grade-def:
+	$(call check_def,$(GRADE_RELEASE_DEF),runs/grade-4.def.sha256)
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
 .PHONY: signoff signoff-releases signoff-grade
