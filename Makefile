@@ -144,6 +144,7 @@ include grade/grade.mk
 
 # ECO 2, the ping number, on release 2.0
 include eco/ping_number.mk
+include eco/ping_number_layout.mk
 
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
@@ -191,6 +192,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/logs
 RELEASE_DEF ?= $(LAYOUT_DIR)/final.def
 ALARM_RELEASE_DEF ?= $(ALARM_DIR)/final.def
 GRADE_RELEASE_DEF ?= $(GRADE_LAYOUT_DIR)/final.def
+PING_RELEASE_DEF ?= $(PING_DIR)/final.def
 
 # $(1) is the DEF and $(2) the file with its checksum
 define check_def
@@ -202,7 +204,7 @@ define check_def
 	echo "$@: PASS ($(1) equals the DEF of $(2), sha256 $$actual)"
 endef
 
-.PHONY: check-release-def check-alarm-def check-grade-def
+.PHONY: check-release-def check-alarm-def check-grade-def check-ping-number-def
 check-release-def:
 	$(call check_def,$(RELEASE_DEF),runs/route-8.def.sha256)
 
@@ -211,6 +213,10 @@ check-alarm-def:
 
 check-grade-def:
 	$(call check_def,$(GRADE_RELEASE_DEF),runs/grade-4.def.sha256)
+
+check-ping-number-def:
+	$(call check_def,$(PING_RELEASE_DEF),runs/eco-2.def.sha256)
+
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
 .PHONY: signoff signoff-releases signoff-grade
