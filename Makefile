@@ -145,6 +145,7 @@ include grade/grade.mk
 # ECO 2, the ping number, on release 2.0
 include eco/ping_number.mk
 include eco/ping_number_layout.mk
+include eco/ping_number_checks.mk
 
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
