@@ -4,7 +4,10 @@
 # line with its clock, so that runs/closure_classes.py can sort them into
 # path classes. The functional constraints are read, with the clocks ideal
 # before the tree and propagated after it. A routed stage reads the corner
-# parasitics in CLASS_SPEF_SLOW and CLASS_SPEF_FAST, such as the hand-off's.
+# parasitics in CLASS_SPEF_SLOW and CLASS_SPEF_FAST, such as the hand-off's,
+# before the constraints, whose port budgets name the register at the mean
+# clock arrival, and again after them (as flow/handoff.tcl does). With
+# LAYOUT_CORNERS set to one corner, only that corner's lines are written.
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(CLASS_STAGE)
@@ -13,14 +16,21 @@ read_stage $stage
 if {$stage ni {floorplan scan_swap pdn slices place scan_stitch placed}} {
   set ::clock_tree_built 1
 }
+proc read_class_parasitics {} {
+  foreach corner $::layout_corners {
+    read_spef -corner $corner $::env(CLASS_SPEF_[string toupper $corner])
+  }
+}
+if {[info exists ::env(CLASS_SPEF_SLOW)]} {
+  read_class_parasitics
+}
 read_constraints func
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 set_routing_layers -signal Metal2-Metal5
 if {[info exists ::env(CLASS_SPEF_SLOW)]} {
-  read_spef -corner slow $::env(CLASS_SPEF_SLOW)
-  read_spef -corner fast $::env(CLASS_SPEF_FAST)
+  read_class_parasitics
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
@@ -28,7 +38,7 @@ if {[info exists ::env(CLASS_SPEF_SLOW)]} {
 }
 
 set out [open $::env(CLASS_TABLE) w]
-foreach clock {clk hclk} {
+foreach clock [expr {"slow" in $::layout_corners ? {clk hclk} : {}}] {
   foreach cell [all_registers -clock $clock -cells] {
     puts $out "sink\t$clock\t[get_full_name $cell]/CLK"
   }
@@ -57,8 +67,10 @@ proc endpoint_lines {out side corner} {
   puts "path_classes: $count $side endpoints at $corner"
 }
 
-endpoint_lines $out max slow
-if {[info exists ::clock_tree_built]} {
+if {"slow" in $::layout_corners} {
+  endpoint_lines $out max slow
+}
+if {[info exists ::clock_tree_built] && "fast" in $::layout_corners} {
   endpoint_lines $out min fast
 }
 close $out

@@ -22,14 +22,27 @@ set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 
 # Corners
 # Setup is repaired at slow and hold at fast. The SRAMs' fast view is at
-# -55 C, the cells' at -40 C, which are the kit's only fast views.
-define_corners slow fast
+# -55 C, the cells' at -40 C, which are the kit's only fast views. A report
+# can load one corner alone (LAYOUT_CORNERS), as the hand-off times one
+# corner a session, because with both loaded the port budgets' reference
+# register is the one nearest the mean at both corners together.
+set layout_corners {slow fast}
+if {[info exists ::env(LAYOUT_CORNERS)] && $::env(LAYOUT_CORNERS) ne ""} {
+  set layout_corners $::env(LAYOUT_CORNERS)
+}
+define_corners {*}$layout_corners
 
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach corner {slow fast} cells {sg13g2_stdcell_slow_1p08V_125C sg13g2_stdcell_fast_1p32V_m40C} {
+  if {$corner in $layout_corners} {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+  }
+}
 foreach master $sram_masters {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  foreach corner {slow fast} view {slow_1p08V_125C fast_1p32V_m55C} {
+    if {$corner in $layout_corners} {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$view.lib
+    }
+  }
 }
 
 # Flops and their scan twins

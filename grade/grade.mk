@@ -87,10 +87,15 @@ grade-kit-timing:
 	@test "$(words $(GRADE_KIT_TABLES))" = 4 || { echo "$@: FAIL (hand-off timer results missing: run make grade-handoff)"; exit 1; }
 	python3 grade/kit_timing.py $(GRADE_KIT_TABLES)
 
+# One session a corner, as the hand-off check and the sign-off time them
 grade-kit-classes: $(GRADE_HANDOFF_DIR)/$(TOP)_slow.spef $(GRADE_HANDOFF_DIR)/$(TOP)_fast.spef
 	mkdir -p $(GRADE_HANDOFF_DIR)/check
-	LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(GRADE_SDC) \
+	for corner in slow fast; do \
+		LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(GRADE_SDC) LAYOUT_CORNERS=$$corner \
 		CLASS_STAGE=final CLASS_SPEF_SLOW=$(GRADE_HANDOFF_DIR)/$(TOP)_slow.spef CLASS_SPEF_FAST=$(GRADE_HANDOFF_DIR)/$(TOP)_fast.spef \
-		CLASS_TABLE=$(GRADE_HANDOFF_DIR)/check/kit_endpoints.tsv taskset -c $(LAYOUT_CPUS) \
-		$(PNR) -no_init -exit -log $(GRADE_HANDOFF_DIR)/check/kit_classes.log flow/path_classes.tcl > /dev/null
+		CLASS_TABLE=$(GRADE_HANDOFF_DIR)/check/kit_endpoints_$$corner.tsv taskset -c $(LAYOUT_CPUS) \
+		$(PNR) -no_init -exit -log $(GRADE_HANDOFF_DIR)/check/kit_classes_$$corner.log flow/path_classes.tcl > /dev/null || exit 1; \
+	done
+	cat $(GRADE_HANDOFF_DIR)/check/kit_endpoints_slow.tsv $(GRADE_HANDOFF_DIR)/check/kit_endpoints_fast.tsv \
+		> $(GRADE_HANDOFF_DIR)/check/kit_endpoints.tsv
 	python3 runs/closure_classes.py --table $(GRADE_HANDOFF_DIR)/check/kit_endpoints.tsv | tee $(GRADE_HANDOFF_DIR)/check/kit_classes.txt
