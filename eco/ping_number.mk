@@ -41,11 +41,18 @@ ping-number-synth: $(PING_SRC)/patched
 	$(MAKE) --no-print-directory synth RTL="$(PING_RTL)" SYNTH_DIR=$(PING_SYNTH_DIR) SDC=$(GRADE_SDC)
 
 # Equivalence: the patched RTL against its netlist, and that against the
-# ECO's last netlist (PING_EQ_NETLIST, the routed one by default). The
-# equivalence rule also brings the netlist up to date, so it gets the grade's
-# constraints too, or it would synthesize again with release 1.0's.
-PING_EQ_NETLIST ?= $(PING_DIR)/final.v
+# ECO's last netlist (PING_EQ_NETLIST). The equivalence rule also brings the
+# netlist up to date, so it gets the grade's constraints too, or it would
+# synthesize again with release 1.0's.
+# Registers pair freely, since the spare flops have no partner. The three
+# that hold the ping number take the names of the synthesized registers in
+# a copy of the routed netlist, because otherwise no relation between the
+# registers was found.
+PING_EQ_NETLIST ?= $(PING_DIR)/equivalence_netlist.v
 ping-number-equivalence: $(PING_SRC)/patched
+	$(MAKE) --no-print-directory $(PING_NETLIST) RTL="$(PING_RTL)" SYNTH_DIR=$(PING_SYNTH_DIR) SDC=$(GRADE_SDC)
+	python3 eco/ping_number_registers.py --netlist $(PING_DIR)/final.v --golden $(PING_NETLIST) \
+		--registers $(PING_DIR)/ping_number_registers.txt --output $(PING_DIR)/equivalence_netlist.v
 	$(MAKE) --no-print-directory equivalence RTL="$(PING_RTL)" SYNTH_DIR=$(PING_SYNTH_DIR) SDC=$(GRADE_SDC) \
 		NETLIST=$(PING_EQ_NETLIST) EQ_DIR=$(PING_DIR)/equivalence \
 		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)

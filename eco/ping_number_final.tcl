@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow geometry.tcl]
+source [file join [file dirname [info script]] alarm_procs.tcl]
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -10,6 +11,7 @@ foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_def $layout_dir/spliced.def
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -31,6 +33,17 @@ if {$antennas != 0} {
 
 write_routed final
 report_routed_timing final
+
+# Registers of the ping number, for the equivalence: the flop behind the
+# port buffer of each record bit
+set registers [open $layout_dir/ping_number_registers.txt w]
+puts $registers "# spare flop and the register of the patched RTL that it holds"
+foreach bit {0 1 2} {
+  set buffer [[net_driver [[$block findBTerm "rec_tdata\[[expr {125 + $bit}]\]"] getNet]] getInst]
+  set flop [[net_driver [[$buffer findITerm A] getNet]] getInst]
+  puts $registers "[$flop getName] u_output.ping_number\[$bit\]"
+}
+close $registers
 
 # Paths of the ping number
 set flops {}

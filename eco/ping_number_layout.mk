@@ -40,8 +40,8 @@ $(PING_ROUTED) &: eco/ping_number.tcl eco/ping_number_procs.tcl eco/ping_number_
 	python3 eco/ping_number_splice.py --connected $(PING_DIR)/connected.def --routed $(PING_DIR)/routed_scratch.def \
 		--nets $(PING_DIR)/ping_number_nets.txt --output $(PING_DIR)/spliced.def
 
-PING_FINAL := $(addprefix $(PING_DIR)/final,.odb .def .v .spef _slack.txt)
-$(PING_FINAL) &: eco/ping_number_final.tcl $(layout_common) $(PING_DIR)/spliced.def $(PING_DIR)/slices.csv $(GRADE_SDC)
+PING_FINAL := $(addprefix $(PING_DIR)/final,.odb .def .v .spef _slack.txt) $(PING_DIR)/ping_number_registers.txt
+$(PING_FINAL) &: eco/ping_number_final.tcl eco/alarm_procs.tcl $(layout_common) $(PING_DIR)/spliced.def $(PING_DIR)/slices.csv $(GRADE_SDC)
 	$(call ping_session,ping_number_final) || { tail -n 20 $(PING_DIR)/ping_number_final.out; exit 1; }
 	@grep "^final:" $(PING_DIR)/ping_number_final.out
 
