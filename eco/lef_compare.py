@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A later LEF abstract (the ECO's by default) against release 1.0's: size, class and every pin's
+"""A later LEF abstract (the ECO's by default) against a release's (1.0 by default): size, class and every pin's
 direction, use and shapes must be equal. Antenna figures and obstructions
 may differ, since the ECO changes the cells behind the pins.
 
@@ -126,10 +126,11 @@ def describe(ports):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: lef_compare.py RELEASE_LEF ECO_LEF [NAME]")
+    if len(sys.argv) not in (3, 4, 5):
+        raise SystemExit("usage: lef_compare.py RELEASE_LEF ECO_LEF [NAME [RELEASE_NAME]]")
     release_path, eco_path = sys.argv[1:3]
-    later = sys.argv[3] if len(sys.argv) == 4 else "the ECO"
+    later = sys.argv[3] if len(sys.argv) >= 4 else "the ECO"
+    earlier = sys.argv[4] if len(sys.argv) == 5 else "release 1.0"
     try:
         release = read_lef(release_path)
         eco = read_lef(eco_path)
@@ -148,7 +149,7 @@ def main():
         if before == after:
             print(f"ok: {field} {after}")
         else:
-            print(f"MISS: {field} {before} in release 1.0, {after} in {later}")
+            print(f"MISS: {field} {before} in {earlier}, {after} in {later}")
             misses += 1
 
     old_pins, new_pins = old["pins"], new["pins"]
@@ -163,16 +164,16 @@ def main():
         before, after = old_pins[pin], new_pins[pin]
         for field in sorted(set(before["fields"]) | set(after["fields"])):
             if before["fields"].get(field) != after["fields"].get(field):
-                print(f"MISS: pin {pin} {field} {before['fields'].get(field, '-')} in release 1.0, "
+                print(f"MISS: pin {pin} {field} {before['fields'].get(field, '-')} in {earlier}, "
                       f"{after['fields'].get(field, '-')} in {later}")
                 misses += 1
         if before["shapes"] != after["shapes"]:
-            print(f"MISS: pin {pin} shapes {describe(before['shapes'])} in release 1.0, "
+            print(f"MISS: pin {pin} shapes {describe(before['shapes'])} in {earlier}, "
                   f"{describe(after['shapes'])} in {later}")
             misses += 1
         elif before["fields"] == after["fields"]:
             equal += 1
-    print(f"pins: {len(old_pins)} in release 1.0, {len(new_pins)} in {later}, {equal} equal in direction, use and shapes")
+    print(f"pins: {len(old_pins)} in {earlier}, {len(new_pins)} in {later}, {equal} equal in direction, use and shapes")
 
     if misses:
         print(f"FAIL: {misses} differences between {release_path} and {eco_path}")

@@ -96,7 +96,7 @@ ping-number-handoff-spef-check:
 # The ECO keeps release 2.0's pins, so its abstract must have that size and those pins
 ping-number-lef-check:
 	@mkdir -p $(PING_HANDOFF_DIR)
-	python3 eco/lef_compare.py $(GRADE_HANDOFF_DIR)/$(TOP).lef $(PING_HANDOFF_DIR)/$(TOP).lef 'ECO 2' \
+	python3 eco/lef_compare.py $(GRADE_HANDOFF_DIR)/$(TOP).lef $(PING_HANDOFF_DIR)/$(TOP).lef 'ECO 2' 'release 2.0' \
 		> $(PING_HANDOFF_DIR)/lef_compare.log 2>&1 \
 		|| { grep -v "^ok" $(PING_HANDOFF_DIR)/lef_compare.log | tail -n 20; exit 1; }
 	@tail -n 2 $(PING_HANDOFF_DIR)/lef_compare.log
