@@ -36,41 +36,42 @@ dict for {signal nets} $signal_nets {
 }
 puts $changes "output stage gate [$output_gate getName]"
 
-# Vote window nets near their limits
-# New wires must keep clear of the vote window's nets whose paths come
-# within PING_WINDOW_SETUP_NS of the setup limit or PING_WINDOW_HOLD_NS of
-# the hold limit here, since the kit's Liberty edition times that class
-# about 0.26 ns tighter. The route session reads the list.
-set critical [open $layout_dir/critical_window_nets.txt w]
+# Nets near their limits
+# New wires must keep clear of the nets on paths that come within
+# PING_CRITICAL_SETUP_NS of the setup limit or PING_CRITICAL_HOLD_NS of the
+# hold limit here, since the kit's Liberty edition times some classes (the
+# vote window most) up to 0.26 ns tighter. The route session reads the list.
+set critical [open $layout_dir/critical_nets.txt w]
+puts $critical "# net setup_slack_ns hold_slack_ns, of the nets near their limits"
+set timed_nets 0
 set critical_nets 0
-puts $critical "# net setup_slack_ns hold_slack_ns, of the vote window's nets near their limits"
 set window_nets 0
 foreach net [$block getNets] {
   set driver [net_driver $net]
   if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set in_window 0
-  foreach iterm [$net getITerms] {
-    if {[string match u_window.* [[$iterm getInst] getName]]} {
-      set in_window 1
-      break
-    }
-  }
-  if {!$in_window} {
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq ""} {
     continue
   }
-  incr window_nets
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  incr timed_nets
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
-  if {$setup < $::env(PING_WINDOW_SETUP_NS) || $hold < $::env(PING_WINDOW_HOLD_NS)} {
+  if {$setup < $::env(PING_CRITICAL_SETUP_NS) || $hold < $::env(PING_CRITICAL_HOLD_NS)} {
     puts $critical [format "%s %.3f %.3f" [$net getName] $setup $hold]
     incr critical_nets
+    foreach iterm [$net getITerms] {
+      if {[string match u_window.* [[$iterm getInst] getName]]} {
+        incr window_nets
+        break
+      }
+    }
   }
 }
 close $critical
-puts $changes "vote window: $critical_nets of $window_nets nets within $::env(PING_WINDOW_SETUP_NS) ns of setup or $::env(PING_WINDOW_HOLD_NS) ns of hold"
+puts $changes [format "nets near their limits: %d of %d (%d of the vote window), within %s ns of setup or %s ns of hold" \
+  $critical_nets $timed_nets $window_nets $::env(PING_CRITICAL_SETUP_NS) $::env(PING_CRITICAL_HOLD_NS)]
 
 # Spare groups
 # Candidates are the groups whose flop hangs on the output stage's gate,

@@ -9,16 +9,16 @@ PING_RELEASE_DIR := $(GRADE_LAYOUT_DIR)
 PING_SPARE_REACH_UM := 300
 PING_ATTEMPTS := 3
 PING_CLEARANCE_UM := 0.5
-PING_WINDOW_SETUP_NS := 0.5
-PING_WINDOW_HOLD_NS := 0.15
+PING_CRITICAL_SETUP_NS := 0.5
+PING_CRITICAL_HOLD_NS := 0.15
 ping_env = LAYOUT_DIR=$(PING_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(GRADE_SDC) LAYOUT_SETTINGS= \
   RELEASE_DIR=$(PING_RELEASE_DIR) SPARE_REACH_UM=$(PING_SPARE_REACH_UM) PING_EXCLUDED=$(PING_DIR)/excluded_groups.txt \
-  PING_CLEARANCE_UM=$(PING_CLEARANCE_UM) PING_WINDOW_SETUP_NS=$(PING_WINDOW_SETUP_NS) PING_WINDOW_HOLD_NS=$(PING_WINDOW_HOLD_NS)
+  PING_CLEARANCE_UM=$(PING_CLEARANCE_UM) PING_CRITICAL_SETUP_NS=$(PING_CRITICAL_SETUP_NS) PING_CRITICAL_HOLD_NS=$(PING_CRITICAL_HOLD_NS)
 ping_session = $(ping_env) taskset -c $(LAYOUT_CPUS) $(PNR) -no_init -exit -log $(PING_DIR)/$(1).log eco/$(1).tcl \
   > $(PING_DIR)/$(1).out 2>&1
 
 PING_ROUTED := $(addprefix $(PING_DIR)/,spliced.def connected.odb ping_number_nets.txt spares_used.txt \
-  global_route_overflow.txt ping_number_changes.txt critical_window_nets.txt)
+  global_route_overflow.txt ping_number_changes.txt critical_nets.txt)
 $(PING_ROUTED) &: eco/ping_number.tcl eco/ping_number_procs.tcl eco/ping_number_connections.tcl eco/alarm_procs.tcl \
 		eco/ping_number_route.tcl eco/ping_number_splice.py $(layout_common) $(GRADE_SDC) \
 		$(PING_RELEASE_DIR)/final.odb $(PING_RELEASE_DIR)/final.spef
@@ -58,12 +58,17 @@ $(PING_DIR)/final.png: flow/picture.tcl $(PING_DIR)/final.def
 	LAYOUT_DIR=$(PING_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit -log $(PING_DIR)/picture_final.log flow/picture.tcl
 
+$(PING_DIR)/ping_number_region.png: eco/ping_number_picture.tcl $(PING_DIR)/final.def $(PING_DIR)/ping_number_nets.txt
+	LAYOUT_DIR=$(PING_DIR) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit -log $(PING_DIR)/picture_region.log eco/ping_number_picture.tcl
+
 .PHONY: ping-number ping-number-layout ping-number-route
 ping-number:
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory ping-number-layout
 
-ping-number-layout: $(PING_FINAL) $(PING_DIR)/chains.txt $(PING_DIR)/spares.txt $(PING_DIR)/final.gds $(PING_DIR)/final.png
+ping-number-layout: $(PING_FINAL) $(PING_DIR)/chains.txt $(PING_DIR)/spares.txt $(PING_DIR)/final.gds $(PING_DIR)/final.png \
+		$(PING_DIR)/ping_number_region.png
 
 # The stage without its GDS and picture, for CI
 ping-number-route: $(PING_FINAL) $(PING_DIR)/chains.txt $(PING_DIR)/spares.txt

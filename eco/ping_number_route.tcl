@@ -61,27 +61,27 @@ foreach net [$block getNets] {
 }
 puts "ping number: $held nets held as special wires ($boxes shapes), [dict size $changed] nets to route"
 
-# Clearance from the vote window
-# No new wire may run beside a wire of the vote window's nets near their
-# limits (critical_window_nets.txt, from the connection session) on the
-# same layer closer than PING_CLEARANCE_UM. Their wires within 20 um of the
+# Clearance from nets near their limits
+# No new wire may run beside a wire of a net near its limits
+# (critical_nets.txt, from the connection session), the vote window's
+# among them, on the same layer closer than PING_CLEARANCE_UM. Their wires within 20 um of the
 # changed nets' pins get obstructions that wide. Where a route still comes
 # closer elsewhere, those wires get obstructions too and the changed nets
 # are routed again, up to three times.
 set critical [dict create]
-set stream [open $layout_dir/critical_window_nets.txt]
+set stream [open $layout_dir/critical_nets.txt]
 foreach line [split [read $stream] \n] {
-  if {[regexp {^(\S+) -?[\d.]+ -?[\d.]+$} $line -> name]} {
+  if {[regexp {^(\S+) (-?[\d.]+|-?inf) (-?[\d.]+|-?inf)$} $line -> name]} {
     dict set critical $name 1
   } elseif {$line ne "" && ![string match "#*" $line]} {
-    error "unparsed line in critical_window_nets.txt: $line"
+    error "unparsed line in critical_nets.txt: $line"
   }
 }
 close $stream
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {round($::env(PING_CLEARANCE_UM) * $dbu)}]
 set bucket [expr {10 * $dbu}]
-set window_shapes {}
+set critical_shapes {}
 set buckets [dict create]
 foreach net [$block getNets] {
   if {![dict exists $critical [$net getName]]} {
@@ -92,9 +92,9 @@ foreach net [$block getNets] {
       if {[$box isVia]} {
         continue
       }
-      set index [llength $window_shapes]
+      set index [llength $critical_shapes]
       set layer [[$box getTechLayer] getName]
-      lappend window_shapes [list [$net getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend critical_shapes [list [$net getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
         for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
           dict lappend buckets $layer,$x,$y $index
@@ -103,7 +103,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ping number: [dict size $critical] vote window nets near their limits, [llength $window_shapes] wire shapes"
+puts "ping number: [dict size $critical] nets near their limits, [llength $critical_shapes] wire shapes"
 
 # Region of the changed nets' pins
 set margin [expr {20 * $dbu}]
@@ -125,7 +125,7 @@ foreach net [dict values $changed] {
 }
 set kept {}
 set index 0
-foreach item $window_shapes {
+foreach item $critical_shapes {
   lassign $item name layer x0 y0 x1 y1
   if {$x1 >= $region_x0 && $x0 <= $region_x1 && $y1 >= $region_y0 && $y0 <= $region_y1} {
     lappend kept $index
@@ -133,17 +133,21 @@ foreach item $window_shapes {
   incr index
 }
 
-# Vote window shapes closer than the clearance to a new wire, and the
-# nearest distance
-proc window_neighbours {} {
+# Shapes of nets near their limits closer than the clearance to a new
+# wire, and the nearest distance
+# Wire inside a cell that the net reaches is its way into the pin, which
+# has no room to move, and is left out.
+proc critical_neighbours {} {
   set near [dict create]
   set nearest 1e12
   set nearest_net {}
+  set nearest_at {}
   foreach net [dict values $::changed] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
+    set cells [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
     $::shapes begin $wire
     while {[$::shapes next $::shape]} {
       if {[$::shape isVia]} {
@@ -154,6 +158,16 @@ proc window_neighbours {} {
       set y0 [$::shape yMin]
       set x1 [$::shape xMax]
       set y1 [$::shape yMax]
+      set inside 0
+      foreach box $cells {
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
       set candidates {}
       for {set x [expr {($x0 - $::clearance) / $::bucket}]} {$x <= ($x1 + $::clearance) / $::bucket} {incr x} {
         for {set y [expr {($y0 - $::clearance) / $::bucket}]} {$y <= ($y1 + $::clearance) / $::bucket} {incr y} {
@@ -163,7 +177,7 @@ proc window_neighbours {} {
         }
       }
       foreach index [lsort -unique -integer $candidates] {
-        lassign [lindex $::window_shapes $index] name - wx0 wy0 wx1 wy1
+        lassign [lindex $::critical_shapes $index] name - wx0 wy0 wx1 wy1
         set dx [expr {max(0, max($wx0 - $x1, $x0 - $wx1))}]
         set dy [expr {max(0, max($wy0 - $y1, $y0 - $wy1))}]
         set distance [expr {hypot($dx, $dy)}]
@@ -173,11 +187,12 @@ proc window_neighbours {} {
         if {$distance < $nearest} {
           set nearest $distance
           set nearest_net $name
+          set nearest_at [format "%s at (%.2f, %.2f)" $layer [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}]]
         }
       }
     }
   }
-  return [list [dict keys $near] $nearest $nearest_net]
+  return [list [dict keys $near] $nearest [string trim "$nearest_net $nearest_at"]]
 }
 
 # Route
@@ -186,7 +201,7 @@ set report $layout_dir/ping_number_route_drc.rpt
 for {set round 1} {1} {incr round} {
   set obstructions {}
   foreach index $kept {
-    lassign [lindex $window_shapes $index] name layer x0 y0 x1 y1
+    lassign [lindex $critical_shapes $index] name layer x0 y0 x1 y1
     lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
       [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
   }
@@ -195,15 +210,15 @@ for {set round 1} {1} {incr round} {
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  lassign [window_neighbours] near nearest nearest_net
-  puts [format "ping number: route %d, %d vote window wires kept clear, %d closer than %s um, nearest %.2f um (%s)" \
+  lassign [critical_neighbours] near nearest nearest_net
+  puts [format "ping number: route %d, %d wires near their limits kept clear, %d closer than %s um, nearest %.2f um (%s)" \
     $round [llength $kept] [llength $near] $::env(PING_CLEARANCE_UM) [expr {$nearest / double($dbu)}] \
     [expr {$nearest_net eq {} ? {none} : $nearest_net}]]
   if {[llength $near] == 0} {
     break
   }
   if {$round == 3} {
-    error [format "a new wire runs %.2f um from the vote window's net %s after three routes" \
+    error [format "a new wire runs %.2f um from net %s, near its limits, after three routes" \
       [expr {$nearest / double($dbu)}] $nearest_net]
   }
   lappend kept {*}$near
