@@ -105,7 +105,7 @@ ping-number-lef-check:
 ping-number-antenna:
 	@mkdir -p $(PING_HANDOFF_DIR)/check
 	python3 eco/antenna_inputs.py --release $(GRADE_HANDOFF_DIR)/$(TOP)_antenna.txt \
-		--eco $(PING_HANDOFF_DIR)/$(TOP)_antenna.txt --label 'ECO 2' --limit $(GRADE_ANTENNA_LIMIT) \
+		--eco $(PING_HANDOFF_DIR)/$(TOP)_antenna.txt --limit $(GRADE_ANTENNA_LIMIT) \
 		--pending signoff/pending --key $(TOP)_ping_number_input_antenna \
 		--table $(PING_HANDOFF_DIR)/check/antenna_inputs.rst $(foreach pin,$(GRADE_ANTENNA_INPUTS),'$(pin)')
 
