@@ -179,8 +179,10 @@ test:
 # are done, so that neither reads a build that is still changing.
 # signoff-grade: the 170 MHz grade, a new layout that keeps release 1.0's
 # pins. Its sign-off runs alone, since a third run beside two ran out of
-# memory. Each run must end in SIGNOFF PASS, since the command exits 0 on
-# OPEN too.
+# memory.
+# signoff-ping-number: ECO 2 on the grade's routed database, which must
+# equal release 2.0's byte for byte. Its sign-off also runs alone.
+# Each run must end in SIGNOFF PASS, since the command exits 0 on OPEN too.
 RELEASE_SIGNOFF_CPUS ?= 8-14
 RELEASE_SIGNOFF_JOBS ?= 7
 ALARM_SIGNOFF_CPUS ?= $(LAYOUT_CPUS)
@@ -220,10 +222,11 @@ check-ping-number-def:
 
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
-.PHONY: signoff signoff-releases signoff-grade
+.PHONY: signoff signoff-releases signoff-grade signoff-ping-number
 signoff:
 	$(MAKE) signoff-releases
 	$(MAKE) signoff-grade
+	$(MAKE) signoff-ping-number
 
 signoff-releases:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR) $(ALARM_DIR) $(SIGNOFF_LOGS)
@@ -264,3 +267,24 @@ signoff-grade:
 	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_170.log)
 	$(MAKE) grade-handoff-spef-check
 	$(MAKE) grade-antenna
+
+PING_SIGNOFF_CPUS ?= 0-13
+PING_SIGNOFF_JOBS ?= 12
+signoff-ping-number:
+	$(MAKE) check-grade-def
+	rm -rf $(PING_SYNTH_DIR) $(PING_DIR)/*.def $(PING_DIR)/*.odb $(PING_DIR)/final* $(PING_CHECK_DIR) $(PING_HANDOFF_DIR) \
+		$(SIGNOFF_LOGS)/$(TOP)_ping_number.log
+	$(MAKE) ping-number-synth
+	$(MAKE) ping-number-layout
+	$(MAKE) check-ping-number-def
+	$(MAKE) ping-number-check-route
+	$(MAKE) ping-number-equivalence
+	$(MAKE) ping-number-checks
+	$(MAKE) ping-number-handoff
+	$(MAKE) ping-number-kit-timing
+	@mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(PING_SIGNOFF_CPUS) signoff run signoff/$(TOP)_ping_number.toml -j $(PING_SIGNOFF_JOBS) \
+		2>&1 | tee $(SIGNOFF_LOGS)/$(TOP)_ping_number.log
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_ping_number.log)
+	$(MAKE) ping-number-handoff-spef-check
+	$(MAKE) ping-number-antenna

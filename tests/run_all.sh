@@ -78,6 +78,12 @@ step equivalence make equivalence
 # ECO on the routed database: its sources, the ECO stage, the slack gate,
 # constraints and taps, and equivalence with the patched RTL
 collect alarm-signoff-sources
+
+# Sources of ECO 2, the grade's with the ping number
+step ping-number-sources make ping-number-sources
+begin ping-number-signoff-sources taskset -c 8-11 signoff run signoff/bottom_tracker_ping_number.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ping_number_sources -j 4
+
 step alarm make alarm
 step alarm-gate make alarm-check-route
 step alarm-early signoff run signoff/bottom_tracker_alarm.toml --early build/alarm/final.def --out build/signoff/alarm_early
@@ -90,6 +96,15 @@ step grade-route make grade-route
 step grade-gate make grade-check-route
 step grade-early signoff run signoff/bottom_tracker_170.toml --early build/grade/layout/placed.def --out build/signoff/grade_early
 step grade-equivalence make grade-equivalence
+
+# ECO 2 on the grade's routed database: the ECO stage, the slack gate,
+# constraints and taps, and equivalence with the patched RTL
+collect ping-number-signoff-sources
+step ping-number make ping-number-route
+step ping-number-gate make ping-number-check-route
+step ping-number-early signoff run signoff/bottom_tracker_ping_number.toml --early build/ping_number/final.def \
+  --out build/signoff/ping_number_early
+step ping-number-equivalence make ping-number-equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
