@@ -147,8 +147,14 @@ def compare_written(ours, theirs, fast_hold=False):
     if texts[0] == texts[1]:
         print(f"handoff_compare: {ours} equals {theirs}")
         return []
+    # The timer writes a port's -min and -max lines in an order that follows
+    # their reference pins, so the lines are compared as sets.
+    texts = [sorted(text) for text in texts]
+    if texts[0] == texts[1]:
+        print(f"handoff_compare: {ours} equals {theirs} in another line order")
+        return []
     if "-fast-" in ours:
-        plain = [[re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line) for line in text]
+        plain = [sorted(re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line) for line in text)
                  for text in texts]
         if plain[0] == plain[1]:
             pins = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", "\n".join(texts[1])))
@@ -157,8 +163,8 @@ def compare_written(ours, theirs, fast_hold=False):
                   f"constraints choose at this corner ({', '.join(pins)})")
             return []
     if fast_hold and "-slow-" in ours:
-        plain = [[re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line)
-                  if " -min " in line else line for line in text] for text in texts]
+        plain = [sorted(re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line)
+                        if " -min " in line else line for line in text) for text in texts]
         if plain[0] == plain[1]:
             print(f"note: {ours} equals {theirs} apart from the reference pins of the -min delays, "
                   f"which the hand-off constraints take from the fast corner")
