@@ -53,3 +53,21 @@ bottom_tracker_alarm,setup_slack_ns,0.34112
 bottom_tracker_alarm,synth_cells,52930
 bottom_tracker_alarm,timed_endpoints,45556
 bottom_tracker_alarm,wire_length_um,4.77769e+06
+bottom_tracker_ping_number,bench_busy_end_ns,397838
+bottom_tracker_ping_number,bench_busy_start_ns,208.7
+bottom_tracker_ping_number,bench_idle_end_ns,422366
+bottom_tracker_ping_number,bench_idle_start_ns,398846
+bottom_tracker_ping_number,bench_ping_cycles,33811
+bottom_tracker_ping_number,cell_area_um2,1.33045e+06
+bottom_tracker_ping_number,core_area_um2,3.28107e+06
+bottom_tracker_ping_number,die_area_um2,3.36063e+06
+bottom_tracker_ping_number,excepted_endpoints,464
+bottom_tracker_ping_number,exceptions,10
+bottom_tracker_ping_number,hold_slack_ns,0.085973
+bottom_tracker_ping_number,max_delays_ns,5.88
+bottom_tracker_ping_number,period_ns,5.88
+bottom_tracker_ping_number,power_mw,91.5775
+bottom_tracker_ping_number,setup_slack_ns,0.111512
+bottom_tracker_ping_number,synth_cells,54521
+bottom_tracker_ping_number,timed_endpoints,49835
+bottom_tracker_ping_number,wire_length_um,4.67507e+06
