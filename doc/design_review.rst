@@ -314,3 +314,108 @@ runs/closure-170.rst and runs/release-2.0.rst.
        with the 130 spare flops in them, the placed-design check, and the
        spare check (every spare flop on a chain of ``clk``, on a gate's
        output, with ``scan_en`` at its test enable)
+
+ECO 2
+-----
+
+The plan of ECO 2, the ping number (Specification, ECO 2), was reviewed
+the same way against the requirements, release 2.0's Specification and
+Interface specification, the output stage's RTL with both patches, release
+2.0's spare record, layout script, constraints and slack by class, and
+ECO 1's record. The review followed the last record of a ping, each reset
+alone, the spares near the record pins, and the budgets. The last column
+names the test or run that covers each finding. The testbench runs are
+those of the patched testbench, and the runs are recorded in
+runs/eco-2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A first draft took the increment from the output stage's registered
+       pop of the last record. In the cycle after that record is accepted,
+       ``rec_tvalid`` is low and the vote has drained, so the output
+       stage's gate (enable ``push | rec_tvalid``) and the other gates of
+       ``clk`` near the record pins are shut. The spare flops, which hang
+       on those gates, get no edge, and the number stays 0.
+     - Serious
+     - The increment is ``rec_tvalid & rec_tready & rec_tlast`` in the
+       accepting cycle, and only spare flops clocked from the output
+       stage's gate are candidates, since that gate is open in that cycle
+       (Specification, ECO 2, Choice of groups).
+     - ``ping_wrap`` on the patched RTL: ten pings after both resets carry
+       0 to 7, 0 and 1, and an eleventh 2. The sign-off's equivalence of
+       the ECO's routed netlist with the patched RTL's netlist (run
+       eco-2)
+   * - P2
+     - A host rule that predicted the number from PING_DONE fell one ping
+       behind when ``hresetn`` alone lost a PING_DONE. After ``rst_n`` the
+       count restarts at 0, and the records of the ping that the reset cut
+       short can carry the next ping's number.
+     - Serious
+     - The host takes the number from beam 0's record, which its DMA
+       writes first, and discards its buffer after a core reset. The
+       Interface specification, Ping number, says both.
+     - ``ping_fabric_reset``: ``hresetn`` at nine points across PING_DONE's
+       handshake, the number advancing once a ping. ``ping_core_reset``:
+       ``rst_n`` in mid-detection, in the record stream, with the last
+       record held and after it, the number 0 after each reset
+   * - P3
+     - A first draft drove each record pin from its flop's Q. The
+       sign-off's electrical check wants a buffer at each port that
+       switches, and the change may add no cell.
+     - Serious
+     - The layout already puts a buffer on every output, constant ones
+       included. The ECO moves each buffer's tied input to its flop's Q,
+       as the scan stitch does for ``scan_out``. Release 2.0's routed
+       netlist has these buffers (``_086332_``, ``_086333_``,
+       ``_086334_``), and the stage finds them by query first.
+     - The stage's query of the port buffers, which stops when a record
+       pin has none or its input is not held low by a tie. The sign-off's
+       electrical and port budget checks on the ECO database (run
+       eco-2)
+   * - P4
+     - A band of 5 ps on the classes that the ECO does not touch admits a
+       miss of the kit edition's bar. Release 2.0's vote window has
+       +0.0011 ns with the kit's edition, and ECO 1 moved an untouched
+       class by 151 ps through coupling to its new wires. A move of 2 ps
+       there fails, and no cell may be resized to recover it.
+     - Serious
+     - The bar of at least 0 with the kit's edition holds for every class.
+       Only the ECO's nets are routed, all other wires are held as they
+       are, and the new wires keep 0.5 um from every net near its limits,
+       the vote window's among them (Specification, ECO 2, Holding the
+       other wires).
+     - The scratch route, which holds all other wires and put no new wire
+       nearer than 0.76 um to a net near its limits. The sign-off's
+       frozen check: 29 nets rerouted against the bound of
+       31. ``make ping-number-kit-timing`` and ``make
+       ping-number-kit-classes``, the hand-off timer with the kit's
+       edition by class beside release 2.0's: vote window
+       +0.001 ns (+0.001 ns in release 2.0)
+   * - P5
+     - Each group has one flop and one multiplexer, so the counter takes
+       three groups. Once the groups nearest the output stage are used, an
+       output-stage cell is 272 to 296 um from an unused group, against
+       release 2.0's 140 um.
+     - Serious
+     - The groups are chosen so that every cell stays within 300 um of a
+       group whose flop and multiplexer are free, and the spare check
+       measures that reach. A miss is listed in signoff/pending.
+     - ``make ping-number-check-spares`` on the ECO database: farthest
+       cell 279.4 um from a free group, against 300 um
+
+The review could not show a failing case for two more checks and asked
+for them: the fanout of the reset and clock leaf nets that gain a load,
+and the clock band at the port registers for the three new port
+registers. The stage stops if a net that gains a load has more than 8
+loads. In this ECO no clock net gains one, because the flops keep their
+clocks. The reset net that takes the three flops has 4 loads, and the
+nets of ``valid``, ``last`` and ``ready`` have 2, 3 and 2. The sign-off's
+electrical and clocks checks cover both on the ECO database (run eco-2).

@@ -182,6 +182,80 @@ What changes for the chip:
   chip sees no difference, since the abstract blocks every layer that the
   block uses over the whole die.
 
+Release 2.1 (ECO 2)
+-------------------
+
+Release 2.1 is release 2.0 with ECO 2 (Specification, ECO 2), a
+metal-only change of release 2.0's routed database that puts the ping
+number into record bits 127:125. ``make ping-number-handoff`` writes the
+same set of views as release 2.0 from the ECO database
+(``build/ping_number``) into ``build/ping_number/handoff``, through release
+2.0's hand-off rules and with its checks:
+
+* the GDS, and the LEF abstract, which ``make ping-number-lef-check``
+  compares with release 2.0's,
+* the timing models at slow and fast, compared with the block,
+* the routed netlist and the parasitics at the three corners, which
+  ``make ping-number-handoff-spef-check`` compares with the ECO's sign-off
+  run,
+* the stand-alone constraints of each mode, compared with the project's,
+  and the project's own constraints,
+* the power report, the antenna report and the slice placement record,
+* the manifest.
+
+As for the releases before it, the chip takes one release's views as a
+whole and mixes none of release 2.1's with release 2.0's.
+
+On run eco-2 the stand-alone constraints time every check as the
+project's do (slack differences of 0.0 ps in both modes at both corners).
+The timer writes a port's ``-min`` and ``-max`` delays in an order that
+follows their reference pins, so the comparison takes the written lines as
+a set (runs/eco-2.rst, Hand-off views).
+
+For the chip's floorplan and masks nothing changes. The LEF abstract, the
+pins, the outline and the base layers are release 2.0's, and the sign-off's
+frozen check holds the ECO database to them. Only the metal and via masks
+change, and release 2.0's masks of the base layers can be used for release
+2.1. The supply straps are those of release 2.0.
+
+What changes for the chip:
+
+* Record bits. ``rec_tdata[127:125]`` now switch, where they were constant
+  0, and carry the ping number (Interface specification, Ping number).
+  Software that ignores them sees no change. Software that checks them for
+  0 must be changed.
+* Timing models. The slow and fast models gain clock-to-output arcs on
+  ``rec_tdata[127:125]``, which had none, and the chip must time those
+  outputs like the other record bits. Their paths start at three spare
+  flops (Specification, ECO 2, Choice of groups) and pass through the same
+  port buffers as before. The models are compared with the block on these
+  bits too. The late clock-to-output of ``rec_tdata[127]`` at slow is
+  3.215 ns in the model and 3.214 ns in the block (``make
+  ping-number-handoff`` on run eco-2).
+* Timing with the kit's Liberty edition. ``make ping-number-kit-timing``
+  requires setup and hold of at least 0 at both corners and in both modes,
+  and ``make ping-number-kit-classes`` gives each path class beside release
+  2.0's. In ``func`` the ECO database has +0.0011 ns of setup at slow and
+  +0.0616 ns of hold at fast, as release 2.0 has. The input port
+  ``rec_tready`` has the least margin of the ports, +0.057 ns of setup at
+  slow against +0.183 ns in release 2.0, because its input buffer now
+  also drives the counter (runs/eco-2.rst).
+* Power. The sustained workload takes 99.622 mW of standard-cell power at
+  the typical corner and idle 2.141 mW, 2.15% of it, the same figures as
+  release 2.0's to the last digit given.
+* Scan. The three flops of the counter were spare flops on the chains
+  already, and the chains keep their order and lengths (764 or 765 flops on
+  ``clk``, 275 on ``hclk``). In capture those flops now take the counter's
+  next value instead of 0. Test patterns generated from release 2.0's
+  netlist must therefore be generated again from release 2.1's.
+* Spare cells. Three of the 130 groups are used. Their connections are in
+  ``build/ping_number/spares_used.txt``. The farthest cell lies
+  279.4 um from a group whose flop and multiplexer are free.
+
+The pin nets of the record port are not touched. The antenna figures of
+``rec_tdata[127:125]`` stay as in release 2.0, and every input's block-side
+ratio stays at most 50 (``make ping-number-antenna``).
+
 Parasitics
 ----------
 

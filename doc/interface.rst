@@ -6,9 +6,10 @@ behind it is in the Specification. A testbench that drives the ports as
 given here and compares the records with the reference model needs nothing
 else.
 
-The page describes release 1.1, which adds the obstacle alarm to release
-1.0. The ports and the record format are the same in both releases, and
-what release 1.1 adds is marked as such.
+The page describes release 2.1. Release 1.1 adds the obstacle alarm to
+release 1.0, release 2.0 is release 1.1 with a 170 MHz core clock, and
+release 2.1 adds the ping number in record bits 127:125. The ports are the
+same in every release. What releases 1.1 and 2.1 add is marked as such.
 
 Ports
 -----
@@ -19,7 +20,7 @@ against their own clock, with the budgets of the Specification's limits.
 ================== ===== ========= ======= ====================================================
 Port               Dir   Width     Clock   Function
 ================== ===== ========= ======= ====================================================
-``clk``            in    1                 Core clock, 155 MHz
+``clk``            in    1                 Core clock, 155 MHz (170 MHz from release 2.0)
 ``rst_n``          in    1         async   Core reset, active low
 ``hclk``           in    1                 Fabric clock, 50 MHz
 ``hresetn``        in    1         hclk    Fabric reset, active low, released on an hclk edge
@@ -73,7 +74,7 @@ Bits            Field
 113 : 106       confidence after the update
 123 : 114       beam index ``32 * e + a``
 124             first-return flag of the beam's list
-127 : 125       0
+127 : 125       ping number modulo 8 (release 2.1, 0 before)
 =============== =====================================================
 
 ======= ============================================================
@@ -85,6 +86,46 @@ Class   Meaning
 3       obstacle: consistent and below the gate
 4       bottom: the first consistent peak inside the gate
 ======= ============================================================
+
+Ping number
+~~~~~~~~~~~
+
+In release 2.1 bits 127:125 of each record carry the number of its ping,
+modulo 8. Releases 1.0 to 2.0 send 0 there.
+
+* After the core reset (``rst_n`` alone or both resets) the number is 0,
+  and the first ping's records carry 0.
+* The number advances by one, modulo 8, at the ``clk`` edge at which the
+  record of beam 1,023 (with ``rec_tlast``) is accepted. All records of a
+  ping carry one number and the next ping's records carry the next. While
+  backpressure holds the last record at the port, that record and the
+  number stay as they are.
+* Only voted pings count. A ping ended by an early ``bf_tlast`` sends no
+  record and leaves the number unchanged. A ping whose last beat by count
+  lacks ``bf_tlast`` is voted and advances it once.
+* CLEAR, APPLY, a framing error and ``hresetn`` alone leave the number
+  unchanged.
+
+For example, after both resets ten pings carry 0, 1, 2, 3, 4, 5, 6, 7, 0
+and 1.
+
+Since the DMA writes each ping's records over the previous ping's, a
+stale record in the host's buffer is one ping old, and its number differs
+from the current ping's. To find the current ping's records the host reads
+the number in beam 0's record, which its DMA always writes first for a
+ping, and then takes only the records that carry that number. The others
+still hold the previous ping. The host must not predict the number from
+the PING_DONE interrupts that it has counted, because a fabric reset alone
+can lose a PING_DONE (Resets), and the count is then one ping behind.
+
+After a core reset the host discards the records in its buffer. The
+number restarts at 0, and the records of a ping that the reset cut short
+can carry the number of the next ping. For example, if ``rst_n`` cuts
+short the first ping after a reset, its records carry 0, and so do those
+of the ping after it.
+
+Software written for release 2.0 that ignores bits 127:125 sees no change.
+Software that checks them for 0 must be changed.
 
 Host bus
 --------
@@ -199,14 +240,16 @@ alarming entry is accepted at the record port (``rec_tvalid`` and
 set bit says that at least one record accepted since the bit was last
 cleared holds an alarming entry. At that time the ping's later records
 have not been sent yet, and the host's buffer still holds the previous
-ping's records at those beam indices. A record carries no ping number, so
-the host must look only at the records that its DMA has written for the
-current ping, or wait for PING_DONE.
+ping's records at those beam indices. Up to release 2.0 a record carries
+no ping number, and the host must look only at the records that its DMA
+has written for the current ping, or wait for PING_DONE. In release 2.1
+the host tells the current ping's records by their number (Ping number).
 
 A host that wants the alarm sets ``R`` and the classes, enables bit 4 in
 IRQ_ENABLE and writes APPLY. On the interrupt it reads IRQ_STATUS, clears
 bit 4, and scans the current ping's records that its DMA has written so
-far for selected entries below ``R``.
+far for selected entries below ``R``. With release 2.1 those are the
+records that carry beam 0's ping number.
 
 To keep the order against PING_DONE (see Meeting requests), PING_DONE is
 not sent while an alarm is still on its way to the fabric side. When the
@@ -217,7 +260,8 @@ Meeting requests
 ----------------
 
 Where two requests can meet on one resource, the outcome is fixed as
-follows. The last four rows are of release 1.1.
+follows. The four alarm rows are of release 1.1, and the last two rows of
+release 2.1.
 
 =========================================== ===============================================
 Case                                        Outcome
@@ -244,6 +288,11 @@ Alarm against the W1C clear of bit 4        The alarm wins and the bit stays set
 Alarm against a reset of either side        The alarm in flight can be lost, never
                                             created or repeated
 Two alarms meeting in the handshake         Reported once
+Ping number against a stalled last record   Advances at the edge that accepts the record,
+                                            not before
+Ping number against a reset of either side  ``rst_n`` returns it to 0, and a cut-short
+                                            ping's records can carry the next ping's
+                                            number. ``hresetn`` leaves it unchanged
 =========================================== ===============================================
 
 Resets
@@ -264,6 +313,7 @@ acknowledge across the boundary is low, or settled, when the reset ends.
 * Starts the 256-cycle clear sweep of the seabed memory.
 * In release 1.1 the core's ``R`` is then 0, so the alarm is off until the
   next APPLY reaches the core, although ALARM still reads the host's value.
+* In release 2.1 the ping number returns to 0 (Ping number).
 * An event in flight to the fabric can be lost. A settings handshake in
   flight completes after the reset. Its set becomes the pending set if the
   core had not yet captured it. Otherwise the reset values replace it, and
@@ -280,7 +330,8 @@ acknowledge across the boundary is low, or settled, when the reset ends.
   lost this way, never created.
 * A settings handshake in flight may or may not deliver the copy to the
   core. BUSY stays high after the release until the core's acknowledge has
-  fallen. The core, its settings and the streams are untouched.
+  fallen. The core, its settings and the streams are untouched, and in
+  release 2.1 so is the ping number.
 * A transfer in the first cycle after the release is served.
 
 Both together return the whole block to its reset state.

@@ -17,6 +17,9 @@ including the record format, is given in the Interface specification, and
 the review of the plan in the Design review. Release 1.1 adds the obstacle
 alarm and input buffers at six pins as an ECO on the routed database of
 release 1.0 (ECO 1 below). Everything before that section is release 1.0.
+Release 2.0 is the same function at 170 MHz on a new layout, and release
+2.1 puts a ping number into every record as a metal-only ECO on release
+2.0's routed database (ECO 2 below).
 
 K, the number of peaks kept per beam, is a parameter of the top. It is 6
 (see Sizes), and every figure below is for K = 6.
@@ -1060,3 +1063,491 @@ kit's Liberty edition (``make grade-kit-timing``), the LEF against release
 1.0's, the hand-off views against the block, the route gate, and the
 checksums of releases 1.0 and 1.1, which ``make signoff`` rebuilds before
 the grade.
+
+ECO 2 (release 2.1), the ping number
+------------------------------------
+
+The host's DMA writes each ping's 1,024 records over those of the ping
+before, and up to release 2.0 a record carries no ping number. On an
+obstacle alarm the host must therefore know how far its DMA has come
+before it can trust a record (Interface specification, Obstacle alarm).
+Release 2.1 puts the ping's number, modulo 8, into record bits 127:125,
+which were 0, so that a stale record can be told from a fresh one by
+reading it.
+
+The change goes in as a metal-only ECO on release 2.0's routed database,
+and it is built only from the spare cells that release 2.0 placed for such
+a change (Release 2.0, Spare cells). The base layers, the pins, the
+outline and the other 125 bits of the record stay as released. Only the
+metal and via masks change.
+
+Function
+~~~~~~~~
+
+==================== =========================================================
+Item                 Rule
+==================== =========================================================
+Field                Record bits 127:125 (``ping_number``) hold the ping's
+                     number modulo 8. Bits 124:0 are those of release 2.0.
+Start                The first ping after a core reset (``rst_n`` alone or
+                     both resets) carries 0.
+Advance              The number advances by one, modulo 8, at the clock edge
+                     at which the record of beam 1,023 (with ``rec_tlast``)
+                     is accepted. All records of a ping carry one number,
+                     and the next ping's records carry the next. Only voted
+                     pings count. A ping ended by an early ``bf_tlast``
+                     sends no record and leaves the number as it is, while a
+                     ping whose last beat by count lacks ``bf_tlast`` is
+                     voted and advances it once.
+Other events         CLEAR, APPLY, a framing error, backpressure and
+                     ``hresetn`` alone leave the number unchanged. A last
+                     record held by backpressure keeps the number until it
+                     is accepted.
+Reset                ``rst_n`` returns the number to 0. The records of a
+                     ping that a core reset cut short can carry the number
+                     that the next ping's records will carry. The host
+                     therefore discards its buffer after a core reset.
+Software             Software that ignores bits 127:125 sees no change.
+                     Software that checks them for 0 must be changed
+                     (Integration notes, Release 2.1).
+Throughput, latency  Unchanged. The throughput case takes 33,812 cycles from
+                     the first beat accepted to the last record accepted,
+                     which the testbench prints as 33,811 clock edges, and
+                     the vote latency stays at 9 cycles.
+==================== =========================================================
+
+How the host uses the number is given in the Interface specification,
+Ping number.
+
+In the patched RTL the number is a 3-bit register, ``ping_number``, in
+``record_output``. It is clocked by the output stage's gated clock
+``data_clk``, whose gate is enabled by ``push | rec_tvalid``, and reset by
+the core reset. It advances when ``rec_tvalid``, ``rec_tready`` and
+``rec_tlast`` are high in the same cycle, and ``rec_tdata`` is
+``{ping_number, output_data}``. The register reads only the port's
+handshake and adds no stage to the vote pipeline.
+
+The increment must be taken in the cycle that accepts the last record. In
+the cycle after it, ``rec_tvalid`` is low and the vote has drained. The
+output stage's gate and the other gates of ``clk`` near the record pins
+are then shut. A flop behind any of them would miss an increment taken from the
+registered pop, and the number would stay 0 (Design review, P1).
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL, model, testbench and scripts stay as they are, so that
+``make grade`` still rebuilds its routed database. A checksum of that
+routed DEF (runs/grade-4.def.sha256) is compared before the ECO stage
+reads the database and again in ``make signoff``, as the checksums of
+route-8 and eco-1 are for the releases before it.
+
+The changes to the RTL, the model and the testbench are patches in
+``eco/``, applied on top of release 2.0's sources and its retiming patch.
+Make applies them to a copy under ``build/ping_number/src``. The patched
+RTL is synthesized with release 2.0's synthesis settings and constraints,
+and the sign-off's equivalence compares the ECO's routed netlist with that
+netlist.
+
+=================== ==========================================================
+Source              Change
+=================== ==========================================================
+``record_output``   The ``ping_number`` register on ``data_clk``, driven onto
+                    ``rec_tdata[127:125]``
+Model               The number of each ping in its records, advanced when the
+                    ping's last record is accepted and cleared by the core
+                    reset
+Testbench           Seven runs for the rows of the Function table:
+                    ``ping_wrap``, ``ping_stall``, ``ping_core_reset``,
+                    ``ping_fabric_reset``, ``ping_clear``,
+                    ``ping_early_tlast`` and ``ping_no_tlast``
+=================== ==========================================================
+
+Every other run of the testbench compares whole records with the model,
+bits 127:125 included. The sign-off takes at most twelve bench runs, and
+release 2.1 has nineteen tests. Release 2.0's ``edges`` and ``seabed``
+therefore share one sign-off run (``+test=edges+seabed``), and the twelfth
+run, ``+test=ping_number``, runs the seven new tests one after another,
+each from its own resets (``eco/ping_number.json``). The simulator runs
+all nineteen one by one (``make ping-number-sim``). What each new test
+covers is given in the Verification specification, ECO 2.
+
+The change is metal-only. No cell is added, removed, moved or resized,
+fill included. The ECO stage, ``make ping-number``, reads release 2.0's
+routed database and writes into ``build/ping_number/`` only. It finds the
+record stage's port buffers and nets, chooses three spare groups, makes the
+connections of the table below and routes the changed nets with the other
+wires held (Holding the other wires, below). It then writes the database,
+DEF, netlist, SPEF and GDS with their checks and extracted timing. Which
+tool runs each step is given in tools/README.rst.
+
+The ECO has its own sign-off configuration, ``bottom_tracker_ping_number``.
+It includes release 2.0's locked limits,
+``signoff/bottom_tracker_170.limits.toml``, and its ``[frozen]`` table
+takes release 2.0's routed DEF as the start and keeps the base layers, the
+pins, the pin order and the outline. The three record pins are no longer
+listed as constant outputs. ``make signoff`` runs releases 1.0, 1.1 and
+2.0 and then ECO 2. The ECO database's own checks, equivalence, hand-off
+views and timing with the kit's Liberty edition are made by ``make
+ping-number-checks``, ``make ping-number-equivalence``, ``make
+ping-number-handoff`` and ``make ping-number-kit-timing``.
+
+The counter in spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare group has two NAND2, two NOR2, two inverters, one 2-input
+multiplexer and one scan flop. The flop holds one bit, and a multiplexer
+whose data inputs are the bit and its inverse gives the bit's XOR with the
+select. One group therefore holds one bit with its toggle, and the counter
+takes three groups. We call them a, b and c, for bits 0, 1 and 2, and
+their flops' outputs Q0, Q1 and Q2.
+
+============ ===== ===================================== =========================
+Signal       Group Cell and inputs                       Value
+============ ===== ===================================== =========================
+``pre_n``    a     NAND2 (``valid``, ``last``)           not (last record valid)
+``pre``      a     inverter (``pre_n``)                  last record valid
+``step_n``   a     NAND2 (``ready``, ``pre``)            low in the accepting
+                                                         cycle
+``q0_n``     a     inverter (Q0)                         not Q0
+D0           a     MUX2, S ``step_n``, A0 ``q0_n``,      Q0, toggled in the
+                   A1 Q0                                 accepting cycle
+``carry1``   b     NOR2 (``step_n``, ``q0_n``)           step and Q0
+``q1_n``     b     inverter (Q1)                         not Q1
+``both_n``   b     NAND2 (Q0, Q1)                        not (Q0 and Q1)
+D1           b     MUX2, S ``carry1``, A0 Q1, A1         Q1, toggled on
+                   ``q1_n``                              ``carry1``
+``carry2``   c     NOR2 (``step_n``, ``both_n``)         step and Q0 and Q1
+``q2_n``     c     inverter (Q2)                         not Q2
+D2           c     MUX2, S ``carry2``, A0 Q2, A1         Q2, toggled on
+                   ``q2_n``                              ``carry2``
+============ ===== ===================================== =========================
+
+``valid``, ``last`` and ``ready`` are ``rec_tvalid``, ``rec_tlast`` and
+``rec_tready`` as the record stage sees them, and a step is the acceptance
+of the last record. For example, with the number at 3 (Q0 and Q1 high,
+Q2 low) a step raises both carries, all three bits toggle, and the number
+becomes 4.
+
+``rec_tready`` arrives last. It comes from the pin, with 5.88 - 2.6 -
+0.19 = 3.09 ns of the cycle left inside the block (Release 2.0, Path
+budgets at 5.88 ns). The other terms come from registers and are combined
+first: ``valid`` and ``last`` in ``pre``, and the lower bits in ``q0_n``
+and ``both_n``. ``rec_tready`` then reaches a flop through one NAND2, at
+most one NOR2 and the multiplexer's select.
+
+Group a uses two NAND2, two inverters, the multiplexer and the flop. Group
+b uses one NAND2, one NOR2, one inverter, the multiplexer and the flop,
+and group c one NOR2, one inverter, the multiplexer and the flop. That
+makes 3 NAND2, 2 NOR2, 4 inverters, 3 multiplexers and 3 flops, 15 cells,
+of which 12 are logic cells. The other cells of the three groups (two
+NOR2 in a, one NAND2, one NOR2 and one inverter in b, two NAND2, one NOR2
+and one inverter in c) stay tied, and can serve a timing repair.
+
+The three flops keep their places, their clocks and their scan
+connections. The chains keep their order and lengths, and the shift test
+of each chain still applies. In capture the three flops now take the
+counter's next value instead of 0. Equivalence (below) compares this
+logic with the patched RTL's netlist, in which ``ping_number`` is a
+register with an enable on the same gated clock.
+
+Connections
+~~~~~~~~~~~
+
+The stage makes the connections below. The first 26 are the table in
+``eco/ping_number_connections.tcl``, and the stage makes the last six
+itself. Each row is a load pin and the signal that it takes. A spare cell
+is named by its group, its kind and its index among the cells of that kind
+in the group, in name order.
+
+==================================== ======================
+Load pin                             Signal
+==================================== ======================
+``a_nand2_0/A``                      ``valid``
+``a_nand2_0/B``                      ``last``
+``a_inv_0/A``                        ``a_nand2_0/Y``
+``a_nand2_1/A``                      ``ready``
+``a_nand2_1/B``                      ``a_inv_0/Y``
+``a_inv_1/A``                        ``a_flop/Q``
+``a_mux2/S``                         ``a_nand2_1/Y``
+``a_mux2/A0``                        ``a_inv_1/Y``
+``a_mux2/A1``                        ``a_flop/Q``
+``a_flop/D``                         ``a_mux2/X``
+``b_nand2_0/A``                      ``a_flop/Q``
+``b_nand2_0/B``                      ``b_flop/Q``
+``b_nor2_0/A``                       ``a_nand2_1/Y``
+``b_nor2_0/B``                       ``a_inv_1/Y``
+``b_inv_0/A``                        ``b_flop/Q``
+``b_mux2/S``                         ``b_nor2_0/Y``
+``b_mux2/A0``                        ``b_flop/Q``
+``b_mux2/A1``                        ``b_inv_0/Y``
+``b_flop/D``                         ``b_mux2/X``
+``c_nor2_0/A``                       ``a_nand2_1/Y``
+``c_nor2_0/B``                       ``b_nand2_0/Y``
+``c_inv_0/A``                        ``c_flop/Q``
+``c_mux2/S``                         ``c_nor2_0/Y``
+``c_mux2/A0``                        ``c_flop/Q``
+``c_mux2/A1``                        ``c_inv_0/Y``
+``c_flop/D``                         ``c_mux2/X``
+Port buffer of ``rec_tdata[125]``, A ``a_flop/Q``
+Port buffer of ``rec_tdata[126]``, A ``b_flop/Q``
+Port buffer of ``rec_tdata[127]``, A ``c_flop/Q``
+``a_flop/RESET_B``                   nearest core reset net
+``b_flop/RESET_B``                   nearest core reset net
+``c_flop/RESET_B``                   nearest core reset net
+==================================== ======================
+
+Each flop's RESET_B moves from its group's tie-high cell to the nearest
+net of the core reset tree that has the record stage's reset polarity and
+fewer than 8 loads. ``valid``, ``last`` and ``ready`` are each taken from
+the net of their buffer tree nearest to group a that carries the signal
+uninverted and has fewer than 8 loads. The port net itself is not taken.
+The stage stops if a net that gains a load ends with more than 8 loads,
+the fanout limit.
+
+In run eco-2 ``valid`` is taken from ``net15095``, the input of the
+``rec_tvalid`` port buffer, two inverters after the register. ``last``
+is taken from ``net15094`` and ``ready`` from ``net14917``, the output of
+the ``rec_tready`` input buffer. All three resets go to ``net25703``, the
+output of ``load_slew27937``.
+
+Every net whose pins change is routed again, and the count of those nets
+is the bound on ``nets_rerouted`` in the ECO's sign-off goals:
+
+=============================================================== ==========
+Nets                                                            Count
+=============================================================== ==========
+Outputs of the 12 logic cells (new nets)                        12
+Q of the three flops, which gain loads                          3
+``valid``, ``last`` and ``ready``, which gain a load each       3
+Core reset nets that gain a flop's RESET_B                      at most 3
+Net that held the three port buffers low, which loses them      1
+Tie nets of the three groups, three each, which lose loads      at most 9
+Total                                                           at most 31
+=============================================================== ==========
+
+The flops' Q nets already drive the next flop of their scan chain.
+
+The first estimate of about 20 nets left out the tie nets and the
+net of the port buffers, which lose loads and are therefore routed again
+as well. Run eco-2 changed 29 nets, two fewer than the bound, because one
+reset net took all three flops.
+
+Choice of groups
+~~~~~~~~~~~~~~~~
+
+The groups are found by query, not from a list of names. Candidates are
+the groups whose flop is clocked through the tree of the output stage's
+gate, ``u_output.u_gate``: 15 of the 130 groups of release 2.0. Their
+flops get an edge in the cycle that accepts the last record (Design
+review, P1), and their clock arrival stays with the other port registers
+on that gate's tree.
+
+Of the candidates, the stage takes the eight nearest to the port buffer of
+``rec_tdata[125]``, and scores each assignment of three of them to a, b
+and c by a wiring estimate. The estimate adds the Manhattan distances from
+each group's centre to the nearest pin of each net that it joins
+(``valid``, ``last``, ``ready`` and the port buffer of bit 0 for a, the
+port buffer of its own bit for b and c) and the distances between the
+groups. The distance from a to b counts three times, since three nets run
+between them. An assignment is kept only if all standard cells then
+stay within 300 um of a group whose flop and multiplexer are both
+unused, measured as the spare check measures it, from the cell's centre to
+the group's centre in a straight line. The kept assignment with the
+lowest estimate is chosen. If none is kept, the one with the shortest
+reach is taken and its reach is listed as a miss in signoff/pending.
+
+The 300 um follow from release 2.0's spare grid. Once the groups nearest
+the output stage are used, an output-stage cell is 272 to 296 um from a
+free group (Design review, P5), about one and a half pitches of the
+200 um grid. Release 2.0 held each cell within 150 um of a group, and
+the farthest was 140.0 um. For release 2.1 that target is replaced by
+300 um to a free group, because three groups near the record pins are no
+longer free.
+
+The detailed route can find a pin of a spare cell shut in by the wires
+that it must hold. Such a group is set aside and the choice is made again,
+up to three attempts in all.
+
+In run eco-2 the first choice was ``spare_10_5``, ``spare_10_6`` and
+``spare_10_4``, with a wiring estimate of 2,102 um. The route found the
+output X of ``spare_10_5``'s multiplexer shut in by a held Metal2 wire of
+``net15018``, which runs over the cell at x = 2033.76 um, so the group was
+set aside. The second attempt chose the groups below (points from the
+spare record), and the route succeeded.
+
+===== ============== ====================
+Bit   Group          Point (um)
+===== ============== ====================
+0 (a) ``spare_10_4`` (2011.2, 892.1)
+1 (b) ``spare_10_3`` (2011.2, 695.5)
+2 (c) ``spare_9_4``  (1820.6, 892.1)
+===== ============== ====================
+
+The wiring estimate is 2,549 um. The farthest cell from a free group is
+then ``output15062`` at (2105.8, 825.9) um, 279.4 um from ``spare_10_5``,
+which is still free.
+
+Clock, reset and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Clock.* The flops keep the clock that release 2.0 gave them, a leaf of
+the output stage's gate. No clock net gains or loses a load, and the
+share of gated flops does not change. The three flops now drive record
+pins and are therefore port registers. Their clock arrival must stay
+within the clocks check's band around the mean of the port registers. The port
+skew of release 2.0 was 0.115 ns in the sign-off run on grade-4.
+
+*Reset.* Each flop's RESET_B moves to the core reset tree, as described
+under Connections. ``rst_n`` then clears the number with the rest of the
+output stage and its release comes through ``reset_sync``. The recovery
+and removal of the three flops are timed with the other reset pins of the
+core. Reset recovery had +0.706 ns in the sign-off run on grade-4.
+
+*Port buffers.* The layout puts a buffer on every output, constant ones
+included. In release 2.0's routed netlist the buffers of
+``rec_tdata[125]`` to ``rec_tdata[127]`` are ``_086332_``, ``_086333_``
+and ``_086334_`` (``sg13g2_buf_1``). Their inputs share one net, driven by
+an ``sg13g2_buf_2`` whose input is an ``sg13g2_tielo``. The stage finds the
+buffers by query from the pins, and stops if a pin has no buffer or its
+buffer's input is not held low by a tie cell, since a missing buffer would
+need a new cell. Each buffer's input then moves to its flop's Q, as the
+scan stitch does for ``scan_out``. Each output still comes from a flop
+through its port buffer, and the pin nets and their antenna figures stay as
+in release 2.0. The ``sg13g2_buf_2`` stays in place with its output open,
+and its tie cell with it, because removing them would change the base
+layers (Design review, P3).
+
+Holding the other wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the kit's Liberty edition release 2.0's vote window class has
++0.0011 ns of setup. A loss of 2 ps there fails the bar, and no cell may
+be resized to recover it. ECO 1 moved a class that it did not touch by
+151 ps through coupling to its new wires. The router moves wires of nets
+near new ones, and neither fixed wires nor ``dont_touch`` stop it. The
+stage therefore routes only the changed nets and holds every other wire
+as it is, in three sessions:
+
+1. On release 2.0's routed database an incremental global route is started,
+   the spares are connected, the wires of the changed nets are removed,
+   and the incremental route is ended. Its overflow is recorded, and the
+   route guides are written. This session also lists the nets near their
+   limits (below).
+2. A scratch session reads the connected DEF and makes all other routed
+   nets special, with their wires as special wires, which the detailed router
+   keeps as they are. It routes only the changed nets, cures antenna
+   violations by metal alone, and stops on any router violation.
+3. The changed nets' routes are spliced into the connected DEF, and a last
+   session writes the database, DEF, netlist and SPEF with their checks and
+   timing.
+
+The stage has no step that repairs timing, and no repair command that
+could add, resize or move a cell runs. A miss would be repaired by routing
+and with the spares left in the groups.
+
+Held wires stay where they are, but a new wire can still run beside them
+and load them through coupling. The new wires therefore keep 0.5 um from
+every net near its limits, on the same layer:
+
+* The connection session times release 2.0's database with the kit's
+  Liberty edition and its extracted parasitics, and lists every net whose
+  driver has less than 0.5 ns of setup slack or less than 0.15 ns of hold
+  slack (``critical_nets.txt``).
+* Before the scratch route, the wires of the listed nets within 20 um of
+  the changed nets' pins get obstructions that reach 0.5 um beyond them.
+* After the route the distance from every new wire to every listed wire
+  on its layer is measured. A new wire that lies inside a cell that its
+  net reaches is the way into that cell's pin, which has no room to move,
+  and is left out.
+* Listed wires that a new wire still comes closer to than 0.5 um get
+  obstructions as well, and the changed nets are routed again. After the
+  third route the stage stops if one is still closer.
+
+Release 2.0 has 5,630 such nets of 71,920, 147 of them the vote window's.
+We list every net near its limits, not the vote window's alone, because
+the first database of the stage listed only the vote window's nets and
+kept its new wires 0.76 um from them, and still the comparator path from
+``u_window.bound_high[94]`` to ``u_counter.match[4][5]`` lost 6.6 ps with
+the kit's edition. Two of that path's nets, the outputs of
+``rebuffer7125`` and ``_051863_``, are not the vote window's, and they had
+gained about 0.3 fF of coupling from a new wire (Design review, P4). In
+run eco-2 one route sufficed. The 4,556 listed wire shapes near the
+changed nets' pins were kept clear, and the nearest new wire is 0.76 um
+from ``u_counter.match[0][22]`` on Metal4. The 0.5 um is a rule of the
+project, not the result of a coupling analysis, so the timing with the
+kit's edition by class (runs/eco-2.rst) judges what the new wires cost.
+
+Equivalence
+~~~~~~~~~~~
+
+``make ping-number-equivalence`` compares in two steps. The patched RTL
+is compared with its synthesized netlist, and that netlist with the ECO's
+routed netlist. The second step pairs registers freely and compares after
+the first ticks (mode ``settled``), as for release 2.0's layout, since the
+127 unused spare flops have no partner (Verification specification,
+Equivalence of the grade's layout).
+
+With the three used spare flops under their own names the second step
+gives no answer (exit 2), because no relation between them and the
+synthesized ``ping_number`` registers is found. The final session
+therefore records which flop holds each bit, found by query from each
+record pin through its port buffer (``ping_number_registers.txt``), and
+``eco/ping_number_registers.py`` writes a copy of the routed netlist in
+which those three flops carry the synthesized registers' names. The copy
+is compared, and the routed netlist itself is not changed. A copy with the
+inputs of bit 1's multiplexer swapped gives no answer and names the data of
+``u_output.ping_number[1]`` as a point that differs, so the step fails on
+a wrong netlist. In run eco-2 both steps end EQUIVALENT. tools/README.rst
+names the tool and its job.
+
+Targets
+~~~~~~~
+
+Apart from the spare cells' reach (below), every target of release 2.0
+still holds on the ECO database: setup and hold of at least 0 in both
+modes at both corners, with the sign-off's Liberty edition and with the
+kit's (for every path class), static drop, DRC, LVS, antennas, the sixteen
+chains, gated flops, idle power, slices within 5 um, every input's
+block-side antenna ratio at most 50, timing models within 20 ps of the
+block, ping throughput and vote latency. The limits are release 2.0's
+locked ones. The ECO changes or adds these targets:
+
+================================= ==================================== ==========================================
+Item                              Release 2.0                          Release 2.1
+================================= ==================================== ==========================================
+Record bits 127:125               0                                    the ping number (Function)
+Spare cells                       a group within 150 um of any cell    a group with a free flop and multiplexer
+                                                                       within 300 um of any cell
+Cells, places and fill            release 2.0's layout                 unchanged: ``cells_added``,
+                                                                       ``cells_removed``, ``cells_moved`` and
+                                                                       ``cells_resized`` all 0
+Nets routed again                                                      at most 31 (``nets_rerouted``)
+Timing with the kit's edition     at least 0                           at least 0 in every class, each class's
+                                                                       worst slack given beside release 2.0's
+================================= ==================================== ==========================================
+
+A class that the ECO does not touch and whose worst slack moves by more
+than 5 ps against release 2.0 is explained in the ECO's run record.
+
+Change figures
+~~~~~~~~~~~~~~
+
+The frozen check of the sign-off counts what the ECO changed against
+release 2.0's routed database, and the ECO's goals hold each figure to its
+bound. The cell figures are 0 because the change is metal-only, and the
+bound on rerouted nets is the count of the Connections table. The measured
+column is from the whole sign-off run of ``bottom_tracker_ping_number`` on
+run eco-2, which ended in SIGNOFF PASS, and the reach from the spare check
+on the same database (runs/eco-2.rst).
+
+============================================ =========== ======= ===================
+Figure                                       Planned     Bound   Measured
+============================================ =========== ======= ===================
+``cells_added``                              0           0       0
+``cells_removed``                            0           0       0
+``cells_moved``                              0           0       0
+``cells_resized``                            0           0       0
+``nets_rerouted``                            about 20    31      29
+Farthest cell from a free spare group (um)   below 300   300     279.4
+============================================ =========== ======= ===================

@@ -33,6 +33,8 @@ grade-1      0b295a5      detailed routing   +0.185   0         +0.055    47    
 grade-2      uncommitted  detailed routing   +0.225   0         +0.051    37         0     not kept
 grade-3      uncommitted  detailed routing   +0.201   0         +0.055    64         0     1,347,065
 grade-4      8c71579      detailed routing   +0.068   0         +0.050    39         0     1,330,454
+eco-2-win    9916886      ECO, routed        +0.068   0         +0.050    0          0     1,330,454
+eco-2        ae4bfde      ECO, routed        +0.068   0         +0.050    0          0     1,330,454
 ============ ============ ================== ======== ========= ========= ========== ===== ===========
 
 Overflow is that of the first global route, in tracks over the adjusted
@@ -76,4 +78,23 @@ overflow is after the first global route; after the repair it was 66,
 0b295a5, and its cell area was not recorded; ``grade-2``'s folder was
 overwritten by ``grade-4``. Cell areas of the grade's runs are the
 router's design area less the macros.
+
+``eco-2-win`` and ``eco-2`` are ECO 2's stage (``make ping-number``) on
+``grade-4``'s routed database. Their slack and hold are the stage's own
+timer on the flow's extraction, their overflow that of the incremental
+global route, their DRC count that of the scratch route's check, and their
+cell area ``grade-4``'s, since no cell changes. ``eco-2-win`` kept its new
+wires 0.5 um from the vote window's 147 nets near their limits alone, and
+the comparator class lost 6.6 ps with the kit's edition there.
+``eco-2`` keeps them clear of all 5,630 nets near their limits, and
+``eco-2.rst`` records it. Trials of the scratch route on the same
+connections that stopped before a database, none committed: a check of
+2.0 um after the route alone (a new wire 0.21 um from
+``u_window.bound_low[92]``), two trials that ended with 329,209 and 13
+router violations, the whole vote window listed with no
+obstructions before the first route (a new wire 0.22 um from
+``u_window.window[1019]`` after three routes), and the list of all nets
+near their limits before wire inside a reached cell was left out (0.41 um
+from ``net31966``, near a pin). In every run the first attempt set aside
+``spare_10_5``, whose multiplexer output the held wires shut in.
 
