@@ -33,6 +33,12 @@ set_design_rules -same_polarity
 # scan_en is left to the scan swap of the layout, as for the scan flops.
 set_clock_gating -cells sg13g2_slgcp_1
 
+# Registers that a design's make rule keeps off inferred gates (SYNTH_UNGATED,
+# patterns of register names), such as those whose enable reads a late port
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+  set_clock_gating -except $::env(SYNTH_UNGATED)
+}
+
 set_thread_count 8
 
 # Design and constraints

@@ -3,7 +3,9 @@
 # Synthesis (gatesyn)
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTHESIS_SCRIPT := tools/synth.tcl
-SYNTHESIZE = gatesyn --run-record $(SYNTH_RUN)/run.json $(SYNTHESIS_SCRIPT)
+# SYNTH_UNGATED: register patterns that get no inferred clock gate (none by default)
+SYNTH_UNGATED ?=
+SYNTHESIZE = SYNTH_UNGATED="$(SYNTH_UNGATED)" gatesyn --run-record $(SYNTH_RUN)/run.json $(SYNTHESIS_SCRIPT)
 WRITE_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
 
 # Equivalence (eqcheck)
