@@ -147,6 +147,9 @@ include eco/ping_number.mk
 include eco/ping_number_layout.mk
 include eco/ping_number_checks.mk
 
+# Release 2.2, revision B of the 170 MHz grade
+include grade_b/grade_b.mk
+
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
 check-route:

@@ -1,0 +1,82 @@
+# Release 2.2, revision B of the 170 MHz grade
+# The revision's RTL is release 2.1's (the grade's sources with ECO 2's
+# patches) with the revision's patch on top, applied to a copy under
+# $(GRADE_B_SRC). Its bench and model are release 2.1's, unchanged. The
+# layout is a new one from release 2.0's floorplan and flow scripts, with
+# the revision's settings (grade_b/layout.tcl) where they differ.
+
+GRADE_B_DIR := $(BUILD)/grade_b
+GRADE_B_SRC := $(GRADE_B_DIR)/src
+GRADE_B_PATCHES := $(PING_PATCHES) grade_b/rtl.patch
+GRADE_B_RTL := $(addprefix $(GRADE_B_SRC)/,$(RTL))
+GRADE_B_CHECK_BENCH := $(addprefix $(GRADE_B_SRC)/,$(BENCH))
+GRADE_B_BENCH := $(GRADE_B_CHECK_BENCH) $(GRADE_B_SRC)/tb/synchronizer_jitter.sv
+GRADE_B_SYNTH_DIR := $(GRADE_B_DIR)/synth
+GRADE_B_NETLIST := $(GRADE_B_SYNTH_DIR)/$(TOP).v
+GRADE_B_LAYOUT_DIR := $(GRADE_B_DIR)/layout
+GRADE_B_SETTINGS := grade_b/layout.tcl
+
+# Patched sources
+$(GRADE_B_SRC)/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL) $(BENCH) $(GRADE_B_PATCHES),)
+
+$(GRADE_B_SRC)/patched: $(GRADE_B_SRC)/inputs.sha256
+	rm -rf $(GRADE_B_SRC)/rtl $(GRADE_B_SRC)/model $(GRADE_B_SRC)/tb
+	cp -r rtl model tb $(GRADE_B_SRC)/
+	@for patch in $(GRADE_B_PATCHES); do \
+		patch -s -p1 -d $(GRADE_B_SRC) < $$patch || { echo "grade-b: FAIL ($$patch does not apply)"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: grade-b-sources grade-b-sim grade-b-synth grade-b-layout grade-b grade-b-route
+grade-b-sources: $(GRADE_B_SRC)/patched
+
+# Simulation (release 2.1's runs) and synthesis with the grade's settings
+grade-b-sim: $(GRADE_B_SRC)/patched
+	$(MAKE) --no-print-directory sim RTL="$(GRADE_B_RTL)" BENCH="$(GRADE_B_BENCH)" \
+		SIM_DIR=$(GRADE_B_DIR)/sim SIM_TESTS="$(PING_SIM_TESTS)"
+
+# The output stage's registers get no inferred clock gate, since the skid
+# buffer's enable reads rec_tready, which arrives late in the cycle and
+# would then have to meet the gates ahead of their subtrees.
+GRADE_B_UNGATED := u_output.*
+
+grade-b-synth: $(GRADE_B_SRC)/patched
+	$(MAKE) --no-print-directory synth RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
+		SYNTH_UNGATED='$(GRADE_B_UNGATED)'
+
+# Layout of the revision's netlist by the release's rules
+grade_b_layout_vars := LAYOUT_DIR=$(GRADE_B_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_B_NETLIST) \
+  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_B_SETTINGS)
+
+grade-b-layout:
+	$(MAKE) --no-print-directory layout $(grade_b_layout_vars)
+
+grade-b-route: grade-b-synth
+	$(MAKE) --no-print-directory route $(grade_b_layout_vars)
+
+grade-b: grade-b-synth
+	$(MAKE) --no-print-directory grade-b-layout
+
+# Equivalence
+# grade-b-equivalence: the revision's RTL against its netlist, and that
+# against the layout's last netlist (GRADE_B_EQ_NETLIST), as for the grade.
+# grade-b-rtl-equivalence: the revision's RTL against release 2.1's patched
+# RTL, by a chain of proofs: the revision's RTL against its netlist, that
+# netlist against release 2.1's synthesized netlist with registers paired
+# freely (the six select copies have one original), and release 2.1's
+# netlist against its RTL. Each proof must end in a pass; an undecided one
+# fails.
+GRADE_B_EQ_NETLIST ?= $(GRADE_B_LAYOUT_DIR)/final.v
+.PHONY: grade-b-equivalence grade-b-rtl-equivalence
+grade-b-equivalence: $(GRADE_B_SRC)/patched
+	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
+		SYNTH_UNGATED='$(GRADE_B_UNGATED)' NETLIST=$(GRADE_B_EQ_NETLIST) EQ_DIR=$(GRADE_B_DIR)/equivalence \
+		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
+
+grade-b-rtl-equivalence: $(GRADE_B_SRC)/patched $(PING_SRC)/patched
+	$(MAKE) --no-print-directory equivalence RTL="$(PING_RTL)" SYNTH_DIR=$(PING_SYNTH_DIR) SDC=$(GRADE_SDC) \
+		NETLIST=$(PING_NETLIST) EQ_DIR=$(GRADE_B_DIR)/rtl_equivalence/release
+	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
+		SYNTH_UNGATED='$(GRADE_B_UNGATED)' NETLIST=$(abspath $(PING_NETLIST)) EQ_DIR=$(GRADE_B_DIR)/rtl_equivalence/revision \
+		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
