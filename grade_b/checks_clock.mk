@@ -3,7 +3,7 @@
 # arrival at the registers below its pair's gate. The window is derived in
 # the Specification (Release 2.0, Early macro clock).
 
-MACRO_CLOCK_ODB ?= $(GRADE_B_LAYOUT_DIR)/cts.odb
+MACRO_CLOCK_ODB ?= $(GRADE_B_ROUTE_DIR)/cts.odb
 MACRO_CLOCK_SDC ?= $(GRADE_SDC)
 MACRO_CLOCK_DIR ?= $(GRADE_B_DIR)/checks
 MACRO_CLOCK_MIN_NS ?= 0.295

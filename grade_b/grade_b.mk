@@ -13,6 +13,7 @@ GRADE_B_CHECK_BENCH := $(addprefix $(GRADE_B_SRC)/,$(BENCH))
 GRADE_B_BENCH := $(GRADE_B_CHECK_BENCH) $(GRADE_B_SRC)/tb/synchronizer_jitter.sv
 GRADE_B_SYNTH_DIR := $(GRADE_B_DIR)/synth
 GRADE_B_NETLIST := $(GRADE_B_SYNTH_DIR)/$(TOP).v
+GRADE_B_ROUTE_DIR := $(GRADE_B_DIR)/route
 GRADE_B_LAYOUT_DIR := $(GRADE_B_DIR)/layout
 GRADE_B_SETTINGS := grade_b/layout.tcl
 
@@ -45,15 +46,68 @@ grade-b-synth: $(GRADE_B_SRC)/patched
 	$(MAKE) --no-print-directory synth RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
 		SYNTH_UNGATED='$(GRADE_B_UNGATED)'
 
-# Layout of the revision's netlist by the release's rules
-grade_b_layout_vars := LAYOUT_DIR=$(GRADE_B_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_B_NETLIST) \
+# Layout of the revision's netlist by the release's rules, up to the
+# routed design in $(GRADE_B_ROUTE_DIR)
+grade_b_layout_vars := LAYOUT_DIR=$(GRADE_B_ROUTE_DIR) LAYOUT_NETLIST=$(GRADE_B_NETLIST) \
   LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_B_SETTINGS)
 
-grade-b-layout:
-	$(MAKE) --no-print-directory layout $(grade_b_layout_vars)
+grade-b-route-stages:
+	$(MAKE) --no-print-directory route $(grade_b_layout_vars)
+
+# Closure on the routed design, into $(GRADE_B_LAYOUT_DIR)
+# The routed design is extracted as the hand-off extracts it, a session
+# for each corner chooses the port budgets' reference registers on those
+# parasitics, and the closure session repairs at both corners with them.
+GRADE_B_EXTRACT_DIR := $(GRADE_B_ROUTE_DIR)/extract
+GRADE_B_EXTRACTED := $(GRADE_B_EXTRACT_DIR)/extracted
+GRADE_B_RECORDS := placed.def placed.v chains.txt slices.csv spares.txt global_route_overflow.txt macro_clock.txt
+GRADE_B_REFERENCES := $(GRADE_B_ROUTE_DIR)/references_slow.tsv $(GRADE_B_ROUTE_DIR)/references_fast.tsv
+grade_b_session = mkdir -p $(2) && LAYOUT_DIR=$(2) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(GRADE_SDC) \
+  ROUTED_ODB=$(GRADE_B_ROUTE_DIR)/final.odb $(3) taskset -c $(LAYOUT_CPUS) \
+  $(PNR) -no_init -exit -log $(2)/$(notdir $(basename $(1))).log $(1) > /dev/null \
+  || { tail -n 20 $(2)/$(notdir $(basename $(1))).log; echo "grade-b: FAIL ($(1))"; exit 1; }
+
+# The rules below name the files of both folders, which the flow's rules
+# name too in the makes that run those stages, so they stand only where
+# neither folder is the layout folder.
+ifeq ($(filter $(GRADE_B_ROUTE_DIR) $(GRADE_B_LAYOUT_DIR),$(LAYOUT_DIR)),)
+$(GRADE_B_EXTRACTED): $(GRADE_B_ROUTE_DIR)/final.def flow/handoff_extract.tcl
+	$(MAKE) --no-print-directory $(GRADE_B_EXTRACT_DIR)/$(TOP).spef LAYOUT_DIR=$(GRADE_B_ROUTE_DIR) HANDOFF_DIR=$(GRADE_B_EXTRACT_DIR)
+	touch $@
+
+$(GRADE_B_ROUTE_DIR)/references_%.tsv: grade_b/references.tcl flow/setup.tcl $(GRADE_B_ROUTE_DIR)/final.odb \
+		$(GRADE_B_EXTRACTED) $(GRADE_SDC)
+	$(call grade_b_session,grade_b/references.tcl,$(GRADE_B_ROUTE_DIR),LAYOUT_SETTINGS= LAYOUT_CORNERS=$* \
+		REFERENCE_SPEF=$(GRADE_B_EXTRACT_DIR)/$(TOP)_$*.spef REFERENCES=$@)
+
+GRADE_B_FINAL := $(addprefix $(GRADE_B_LAYOUT_DIR)/final,.odb .def .v .spef _slack.txt)
+$(GRADE_B_FINAL) &: grade_b/closure.tcl $(layout_common) $(GRADE_B_SETTINGS) $(GRADE_B_ROUTE_DIR)/final.odb \
+		$(GRADE_B_EXTRACTED) $(GRADE_B_REFERENCES) $(GRADE_SDC) $(addprefix $(GRADE_B_LAYOUT_DIR)/,$(GRADE_B_RECORDS))
+	$(call grade_b_session,grade_b/closure.tcl,$(GRADE_B_LAYOUT_DIR),LAYOUT_SETTINGS=$(GRADE_B_SETTINGS) \
+		PORT_REFERENCES="$(GRADE_B_ROUTE_DIR)/references_slow.tsv -max $(GRADE_B_ROUTE_DIR)/references_fast.tsv -min" \
+		CLOSURE_SPEF_SLOW=$(GRADE_B_EXTRACT_DIR)/$(TOP)_slow.spef CLOSURE_SPEF_FAST=$(GRADE_B_EXTRACT_DIR)/$(TOP)_fast.spef)
+	@grep "^final:" $(GRADE_B_LAYOUT_DIR)/closure.log
+
+# Records of the placement and the tree stay those of the routed design
+$(addprefix $(GRADE_B_LAYOUT_DIR)/,$(GRADE_B_RECORDS)): $(GRADE_B_LAYOUT_DIR)/%: $(GRADE_B_ROUTE_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE_B_ROUTE_DIR)/final.odb $(GRADE_B_ROUTE_DIR)/final.def $(addprefix $(GRADE_B_ROUTE_DIR)/,$(GRADE_B_RECORDS)) \
+		$(GRADE_B_ROUTE_DIR)/cts.odb &: $(GRADE_B_NETLIST) $(GRADE_B_SETTINGS) flow/setup.tcl $(GRADE_SDC)
+	$(MAKE) --no-print-directory grade-b-route-stages
+endif
+
+.PHONY: grade-b-route-stages grade-b-closure
+grade-b-closure: $(GRADE_B_FINAL) $(addprefix $(GRADE_B_LAYOUT_DIR)/,$(GRADE_B_RECORDS))
+
+grade-b-layout: grade-b-closure
+	$(MAKE) --no-print-directory $(GRADE_B_LAYOUT_DIR)/final.gds $(GRADE_B_LAYOUT_DIR)/final.png \
+		$(GRADE_B_LAYOUT_DIR)/placed.png LAYOUT_DIR=$(GRADE_B_LAYOUT_DIR) \
+		$(addprefix -o ,$(GRADE_B_FINAL) $(GRADE_B_LAYOUT_DIR)/placed.def)
 
 grade-b-route: grade-b-synth
-	$(MAKE) --no-print-directory route $(grade_b_layout_vars)
+	$(MAKE) --no-print-directory grade-b-closure
 
 grade-b: grade-b-synth
 	$(MAKE) --no-print-directory grade-b-layout
@@ -80,3 +134,8 @@ grade-b-rtl-equivalence: $(GRADE_B_SRC)/patched $(PING_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
 		SYNTH_UNGATED='$(GRADE_B_UNGATED)' NETLIST=$(abspath $(PING_NETLIST)) EQ_DIR=$(GRADE_B_DIR)/rtl_equivalence/revision \
 		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
+
+# Own checks, route gate, hand-off and kit timing of the revision
+include grade_b/checks.mk
+-include grade_b/checks_clock.mk
+include grade_b/measure.mk

@@ -1,0 +1,411 @@
+# Layout settings of revision B of the 170 MHz grade
+# Release 2.0's settings hold (floorplan, spares, input cells), and the
+# procs below take the place of those that the revision changes. Sizes and
+# amounts are derived in the Specification, Revision B.
+
+source [file join [file dirname [file normalize [info script]]] .. grade layout.tcl]
+
+# Early macro clock
+# Each macro has a clock gate of its own with its pair's enable. After the
+# tree is built, the gate's clock input is moved to the level of the clk
+# tree, from its own leaf up to the root, that brings the macro's clock
+# pin closest to macro_clock_early before the mean arrival at the pair's
+# read registers. Every level is timed with the placement's parasitics.
+# The amount is 0.45 ns, not release 2.0's 0.40 ns, since the macro reads
+# need it for 0.1 ns of margin with the kit's Liberty, and the band keeps
+# every macro inside release 2.0's window of 0.295 to 0.558 ns.
+set ::macro_clock_early 0.45
+set ::macro_clock_band 0.07
+
+proc macro_gate_of {macro} {
+  set net [[$macro findITerm A_CLK] getNet]
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      error "grade-b: [$macro getName] has no clock driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      error "grade-b: clock of [$macro getName] is driven by $master"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc pair_gate_of {gate} {
+  set name [string map {\\ ""} [$gate getName]]
+  set pair [regsub {(g_half\[[01]\]\.|g_bank\[[0-3]\]\.)u_macro_gate} $name {u_gate}]
+  if {$pair ne $name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string map {\\ ""} [$inst getName]] eq $pair} {
+        return $inst
+      }
+    }
+  }
+  error "grade-b: no pair gate for $name"
+}
+
+# Nets of the clk tree from a net up to the port, leaf first
+proc tree_ancestors {net} {
+  set nets [list $net]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      error "grade-b: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc macro_register_mean {macro} {
+  set pair [pair_gate_of [macro_gate_of $macro]]
+  set registers [register_clock_pins [[$pair findITerm GCLK] getNet]]
+  if {[llength $registers] == 0} {
+    error "grade-b: no registers below [$pair getName]"
+  }
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [pin_arrival $register]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# Each macro's gate clock is moved in turn, which loads the tree for the
+# others, so the macros that end outside the settled band are chosen again
+# against the arrivals that the others left, for up to four rounds.
+proc choose_macro_clock {macro} {
+  set name [string map {\\ ""} [$macro getName]]
+  set gate [macro_gate_of $macro]
+  set clock_pin [$gate findITerm CLK]
+  if {![info exists ::macro_clock_levels($name)]} {
+    set ::macro_clock_levels($name) [tree_ancestors [$clock_pin getNet]]
+  }
+  set ancestors $::macro_clock_levels($name)
+  set best {}
+  for {set level 0} {$level < [llength $ancestors]} {incr level} {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $ancestors $level]
+    estimate_parasitics -placement
+    set mean [macro_register_mean $macro]
+    set early [expr {$mean - [pin_arrival $name/A_CLK]}]
+    set miss [expr {abs($early - $::macro_clock_early)}]
+    puts [format "grade-b: %s at level %d (%s): %.3f ns early" $name $level [[lindex $ancestors $level] getName] $early]
+    if {$best eq {} || $miss < [lindex $best 1]} {
+      set best [list $level $miss]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $ancestors [lindex $best 0]]
+}
+
+proc hook_after_clock_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set macros [find_macros]
+  set keys [lsort [dict keys $macros]]
+
+  # Each gate sits at its macro's clock pin, so that its output is a few
+  # microns of wire; legalization after the repair finds it a site.
+  foreach key $keys {
+    set macro [dict get $macros $key]
+    lassign [[$macro findITerm A_CLK] getAvgXY] - pin_x pin_y
+    set gate [macro_gate_of $macro]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  for {set round 1} {$round <= 4 && [llength $keys] > 0} {incr round} {
+    foreach key $keys {
+      choose_macro_clock [dict get $macros $key]
+    }
+    estimate_parasitics -placement
+    set outside {}
+    foreach key [lsort [dict keys $macros]] {
+      set macro [dict get $macros $key]
+      set early [expr {[macro_register_mean $macro] - [pin_arrival [string map {\\ ""} [$macro getName]]/A_CLK]}]
+      if {abs($early - $::macro_clock_early) > $::macro_clock_band} {
+        lappend outside $key
+      }
+    }
+    puts "grade-b: round $round leaves [llength $outside] macros outside the band"
+    set keys $outside
+  }
+
+  estimate_parasitics -placement
+  set record [open $::layout_dir/macro_clock.txt w]
+  puts $record "# macro gate register_mean_ns pin_ns early_ns clock_net"
+  foreach key [lsort [dict keys $macros]] {
+    set macro [dict get $macros $key]
+    set name [string map {\\ ""} [$macro getName]]
+    set gate [macro_gate_of $macro]
+    set mean [macro_register_mean $macro]
+    set pin [pin_arrival $name/A_CLK]
+    puts $record [format "%s %s %.3f %.3f %.3f %s" $name [string map {\\ ""} [$gate getName]] \
+      $mean $pin [expr {$mean - $pin}] [[[$gate findITerm CLK] getNet] getName]]
+    puts [format "grade-b: %s clocked %.3f ns early" $name [expr {$mean - $pin}]]
+  }
+  close $record
+
+  # Tree buffers left without loads
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    set net [$out getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "grade-b: [$inst getName] drives nothing now and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Incoming column
+# The incoming registers and the rotation select copies are placed east of
+# the peak-list column, beside the window registers that they feed, and
+# held there through global placement, so that their multiplexers follow
+# them and the bank data leaves each channel by its east mouth. Left free,
+# the placer drew rows 0 and 2 of the column west of the macros, and their
+# data crossed the column twice. A placement region does not serve, since
+# the placer keeps every other cell out of it, the multiplexers included.
+# Each register takes the free site nearest its window register, in the
+# box from the column to the first window slots' east edge and between
+# the two middle banks' outer macros; the copies take the middle of the
+# registers that they select for. Detailed placement may move them again.
+set ::incoming_box_gap 12.0
+set ::incoming_box_width 160.0
+
+proc row_orients {} {
+  set orients [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  return $orients
+}
+
+# The register that a net reaches, through buffers and inverters
+proc load_flop {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 3} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+        set flop [load_flop [$output getNet] [expr {$depth + 1}]]
+        if {$flop ne "NULL"} {
+          return $flop
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc anchor_incoming_column {} {
+  set block [ord::get_db_block]
+  set macros [find_macros]
+  lassign [inst_box [dict get $macros peak,1,0]] - box_y1 column_x1 -
+  lassign [inst_box [dict get $macros peak,2,1]] - - - box_y0
+  set box_x0 [expr {$column_x1 + $::incoming_box_gap}]
+  set box_x1 [expr {$box_x0 + $::incoming_box_width}]
+  set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set first_row [snap_to_row $box_y0]
+  set rows [expr {int(($box_y1 - $first_row) / $::row_height)}]
+
+  # Occupied spans of each row in the box: FIRM and FIXED cells
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+      lassign [inst_box $inst] x0 y0 x1 y1
+      if {$x1 > $box_x0 && $x0 < $box_x1 && $y1 > $box_y0 && $y0 < $box_y1} {
+        for {set row 0} {$row < $rows} {incr row} {
+          set row_y [expr {$first_row + $row * $::row_height}]
+          if {$row_y + $::row_height > $y0 + 0.001 && $row_y < $y1 - 0.001} {
+            dict lappend taken $row [list $x0 $x1]
+          }
+        }
+      }
+    }
+  }
+
+  set registers {}
+  set copies {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_window\.incoming} $name]} {
+      lappend registers $inst
+    } elseif {[regexp {^u_window\.rotation_copy\[([0-2])\]\[([01])\]} $name -> row half]} {
+      lappend copies [list $inst $row $half]
+    }
+  }
+  if {[llength $registers] == 0 || [llength $copies] != 12} {
+    error "grade-b: [llength $registers] incoming registers and [llength $copies] select copies found"
+  }
+
+  set orients [row_orients]
+  set placed {}
+  set distance_total 0.0
+  set targets {}
+  foreach inst $registers {
+    set window [load_flop [[$inst findITerm Q] getNet]]
+    if {$window eq "NULL"} {
+      error "grade-b: [$inst getName] feeds no register"
+    }
+    lassign [inst_box $window] x y
+    lappend targets [list $inst $x $y]
+  }
+  foreach copy $copies {
+    lassign $copy inst row half
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach target $targets {
+      lassign $target register x y
+      set name [string map {\\ ""} [$register getName]]
+      if {[regexp {incoming\[([0-2])\]\[([0-9]+)\]} $name -> register_row bit]
+          && $register_row == $row && ($bit >= 63) == $half} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "grade-b: no incoming registers for [$inst getName]"
+    }
+    lappend targets [list $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  foreach target [lsort -real -index 2 $targets] {
+    lassign $target inst x y
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set spots [list [snap_to_site [expr {min(max($x - $width - $site_width, $box_x0), $box_x1 - $width)}]]]
+    for {set spot_x [snap_to_site $box_x0]} {$spot_x + $width <= $box_x1} {set spot_x [expr {$spot_x + $width}]} {
+      lappend spots $spot_x
+    }
+    set best {}
+    for {set row 0} {$row < $rows} {incr row} {
+      set row_y [expr {$first_row + $row * $::row_height}]
+      if {$best ne {} && abs($row_y - $y) >= [lindex $best 0]} {
+        continue
+      }
+      set spans [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+      foreach spot_x $spots {
+        set distance [expr {abs($spot_x + $width / 2 - $x) + abs($row_y - $y)}]
+        if {$best ne {} && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set free 1
+        foreach span $spans {
+          lassign $span x0 x1
+          if {$spot_x + $width > $x0 + 0.001 && $spot_x < $x1 - 0.001} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $distance $spot_x $row_y $row]
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "grade-b: no free site for [$inst getName]"
+    }
+    lassign $best distance spot_x row_y row
+    set row_dbu [ord::microns_to_dbu $row_y]
+    if {![dict exists $orients $row_dbu]} {
+      error "grade-b: no row at y = $row_y um"
+    }
+    $inst setOrient [dict get $orients $row_dbu]
+    $inst setLocation [ord::microns_to_dbu $spot_x] $row_dbu
+    $inst setPlacementStatus FIRM
+    dict lappend taken $row [list $spot_x [expr {$spot_x + $width}]]
+    lappend placed $inst
+    set distance_total [expr {$distance_total + $distance}]
+  }
+  set ::incoming_anchors $placed
+  puts [format "grade-b: %d incoming registers and select copies held east of the column, %.1f um from their targets on average" \
+    [llength $placed] [expr {$distance_total / [llength $placed]}]]
+}
+
+proc release_incoming_column {} {
+  foreach inst $::incoming_anchors {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+rename read_db grade_b_read_db
+
+# The scan swap replaces every flop, so the registers are held when the
+# placement stage reads its database, after the swap.
+proc read_db {args} {
+  grade_b_read_db {*}$args
+  if {[file tail [lindex $args end]] eq "slices.odb"} {
+    anchor_incoming_column
+  }
+}
+
+rename hook_after_global_placement grade_hook_after_global_placement
+
+proc hook_after_global_placement {} {
+  release_incoming_column
+  grade_hook_after_global_placement
+}
+
+# Port budgets' reference registers
+# Where PORT_REFERENCES names the tables of a routed design's reference
+# sessions (grade_b/references.tcl), the -max port delays take the register
+# that the slow corner chose and the -min ones that of the fast corner, in
+# place of the one nearest the mean at both corners together. A port delay
+# of the constraints without an entry stops the session.
+if {[info exists ::env(PORT_REFERENCES)] && $::env(PORT_REFERENCES) ne ""} {
+  set ::port_references [dict create]
+  foreach {table side} $::env(PORT_REFERENCES) {
+    set stream [open $table]
+    while {[gets $stream line] >= 0} {
+      lassign [split $line \t] file number line_side pin
+      if {$line_side eq $side} {
+        dict set ::port_references $file:$number:$side $pin
+      }
+    }
+    close $stream
+  }
+  if {[dict size $::port_references] == 0} {
+    error "grade-b: no port references in $::env(PORT_REFERENCES)"
+  }
+  set ::port_reference_folder [file dirname [file normalize $::env(SDC_FILE)]]
+  foreach command {set_input_delay set_output_delay} {
+    rename $command referenced_$command
+    proc $command {args} [string map [list @COMMAND@ $command] {
+      set caller [info frame -1]
+      set at [lsearch -exact $args -reference_pin]
+      if {[dict get $caller type] eq "source" && [file dirname [dict get $caller file]] eq $::port_reference_folder && $at >= 0} {
+        set side [expr {"-min" in $args ? "-min" : "-max"}]
+        set key [file tail [dict get $caller file]]:[dict get $caller line]:$side
+        if {![dict exists $::port_references $key]} {
+          error "grade-b: no port reference for $key"
+        }
+        lset args [expr {$at + 1}] [get_pins [dict get $::port_references $key]]
+      }
+      uplevel 1 [list referenced_@COMMAND@ {*}$args]
+    }]
+  }
+}
