@@ -34,3 +34,5 @@ CHECK_SIMULATE = $(SIMULATE) --threads $(CHECK_THREADS)
 CHECK_SIMULATE_NETLIST = $(CHECK_SIMULATE) -nospecify +define+FUNCTIONAL
 # Activity (SAIF) of a run into $(1) from $(2) to $(3) in ps, where the run ends
 CHECK_ACTIVITY = --activity $(1) --activity-from $(2) -timeout $(3)
+# Revision B against release 2.1, with its select copies merged
+EQUIVALENCE_REVISION_JOB := tools/equivalence_revision.job
