@@ -51,6 +51,9 @@ grade-b-synth: $(GRADE_B_SRC)/patched
 grade_b_layout_vars := LAYOUT_DIR=$(GRADE_B_ROUTE_DIR) LAYOUT_NETLIST=$(GRADE_B_NETLIST) \
   LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_B_SETTINGS)
 
+# The final views in $(GRADE_B_LAYOUT_DIR), for the checks and the hand-off
+grade_b_final_vars := LAYOUT_DIR=$(GRADE_B_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_B_NETLIST) LAYOUT_SDC=$(GRADE_SDC)
+
 grade-b-route-stages:
 	$(MAKE) --no-print-directory route $(grade_b_layout_vars)
 
@@ -72,7 +75,8 @@ grade_b_session = mkdir -p $(2) && LAYOUT_DIR=$(2) LAYOUT_THREADS=$(LAYOUT_THREA
 # neither folder is the layout folder.
 ifeq ($(filter $(GRADE_B_ROUTE_DIR) $(GRADE_B_LAYOUT_DIR),$(LAYOUT_DIR)),)
 $(GRADE_B_EXTRACTED): $(GRADE_B_ROUTE_DIR)/final.def flow/handoff_extract.tcl
-	$(MAKE) --no-print-directory $(GRADE_B_EXTRACT_DIR)/$(TOP).spef LAYOUT_DIR=$(GRADE_B_ROUTE_DIR) HANDOFF_DIR=$(GRADE_B_EXTRACT_DIR)
+	$(MAKE) --no-print-directory $(GRADE_B_EXTRACT_DIR)/$(TOP).spef LAYOUT_DIR=$(GRADE_B_ROUTE_DIR) HANDOFF_DIR=$(GRADE_B_EXTRACT_DIR) \
+		-o $(GRADE_B_ROUTE_DIR)/final.def
 	touch $@
 
 $(GRADE_B_ROUTE_DIR)/references_%.tsv: grade_b/references.tcl flow/setup.tcl $(GRADE_B_ROUTE_DIR)/final.odb \
@@ -114,14 +118,16 @@ grade-b: grade-b-synth
 
 # Equivalence
 # grade-b-equivalence: the revision's RTL against its netlist, and that
-# against the layout's last netlist (GRADE_B_EQ_NETLIST), as for the grade.
+# against the closure's netlist (GRADE_B_EQ_NETLIST), as for the grade.
 # grade-b-rtl-equivalence: the revision's RTL against release 2.1's patched
-# RTL, by a chain of proofs: the revision's RTL against its netlist, that
-# netlist against release 2.1's synthesized netlist with registers paired
-# freely (the six select copies have one original), and release 2.1's
-# netlist against its RTL. Each proof must end in a pass; an undecided one
-# fails.
+# RTL, by a chain of three proofs: each RTL against its synthesized
+# netlist, and the two netlists against each other register by register.
+# For the last, the six select copies are merged into their original in a
+# copy of the revision's netlist (grade_b/merge_copies.py), which refuses a
+# copy whose cell, clock, data or reset differs from the original's. Each
+# proof must end in a pass; an undecided one fails.
 GRADE_B_EQ_NETLIST ?= $(GRADE_B_LAYOUT_DIR)/final.v
+GRADE_B_RTL_EQ_DIR := $(GRADE_B_DIR)/rtl_equivalence
 .PHONY: grade-b-equivalence grade-b-rtl-equivalence
 grade-b-equivalence: $(GRADE_B_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
@@ -130,12 +136,33 @@ grade-b-equivalence: $(GRADE_B_SRC)/patched
 
 grade-b-rtl-equivalence: $(GRADE_B_SRC)/patched $(PING_SRC)/patched
 	$(MAKE) --no-print-directory equivalence RTL="$(PING_RTL)" SYNTH_DIR=$(PING_SYNTH_DIR) SDC=$(GRADE_SDC) \
-		NETLIST=$(PING_NETLIST) EQ_DIR=$(GRADE_B_DIR)/rtl_equivalence/release
+		NETLIST=$(PING_NETLIST) EQ_DIR=$(GRADE_B_RTL_EQ_DIR)/release
 	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_B_RTL)" SYNTH_DIR=$(GRADE_B_SYNTH_DIR) SDC=$(GRADE_SDC) \
-		SYNTH_UNGATED='$(GRADE_B_UNGATED)' NETLIST=$(abspath $(PING_NETLIST)) EQ_DIR=$(GRADE_B_DIR)/rtl_equivalence/revision \
-		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
+		SYNTH_UNGATED='$(GRADE_B_UNGATED)' NETLIST=$(GRADE_B_NETLIST) EQ_DIR=$(GRADE_B_RTL_EQ_DIR)/revision
+	rm -rf $(GRADE_B_RTL_EQ_DIR)/netlists
+	mkdir -p $(GRADE_B_RTL_EQ_DIR)/netlists/in
+	$(DROP_OUTPUT) $(PING_NETLIST) $(GRADE_B_RTL_EQ_DIR)/netlists/in/golden.v $(TOP) scan_out
+	$(DROP_OUTPUT) $(GRADE_B_NETLIST) $(GRADE_B_RTL_EQ_DIR)/netlists/copies.v $(TOP) scan_out
+	python3 grade_b/merge_copies.py $(GRADE_B_RTL_EQ_DIR)/netlists/copies.v $(GRADE_B_RTL_EQ_DIR)/netlists/in/netlist.v
+	$(call prove_equal,$(GRADE_B_RTL_EQ_DIR)/netlists,$(EQUIVALENCE_REVISION_JOB),release 2.1's netlist and the revision's with its copies merged)
 
 # Own checks, route gate, hand-off and kit timing of the revision
 include grade_b/checks.mk
 -include grade_b/checks_clock.mk
 include grade_b/measure.mk
+
+# The merge must refuse a copy that is loaded from another net than its
+# original
+.PHONY: grade-b-merge-copies-fault
+grade-b-merge-copies-fault: $(GRADE_B_NETLIST)
+	@mkdir -p $(GRADE_B_RTL_EQ_DIR)/fault
+	awk '/rotation_copy\[2\]\[1\]\[0\]\$$_DFF_P_  \(/ { copy = 1 } \
+		copy && /\.D\(/ { sub(/read_rotation\[0\]\[0\]/, "read_rotation[0][1]"); copy = 0 } { print }' \
+		$(GRADE_B_NETLIST) > $(GRADE_B_RTL_EQ_DIR)/fault/copies.v
+	@! cmp -s $(GRADE_B_NETLIST) $(GRADE_B_RTL_EQ_DIR)/fault/copies.v || { echo "FAIL: the fault was not planted"; exit 1; }
+	@if python3 grade_b/merge_copies.py $(GRADE_B_RTL_EQ_DIR)/fault/copies.v $(GRADE_B_RTL_EQ_DIR)/fault/merged.v \
+		> $(GRADE_B_RTL_EQ_DIR)/fault/merge.log 2>&1; then \
+		echo "FAIL: the merge took a copy loaded from another net"; exit 1; \
+	else \
+		cat $(GRADE_B_RTL_EQ_DIR)/fault/merge.log; echo "PASS: the merge refuses a copy loaded from another net"; \
+	fi

@@ -5,6 +5,23 @@
 
 source [file join [file dirname [file normalize [info script]]] .. grade layout.tcl]
 
+# Spare flops
+# They take their clock from the nearest gate of clk as in release 2.0,
+# but never from a macro's own gate, whose output must reach its macro
+# alone.
+rename gated_clock_nets grade_gated_clock_nets
+
+proc gated_clock_nets {} {
+  set nets {}
+  foreach entry [grade_gated_clock_nets] {
+    set driver [driver_iterm [lindex $entry 0]]
+    if {$driver eq "NULL" || ![string match *u_macro_gate* [[$driver getInst] getName]]} {
+      lappend nets $entry
+    }
+  }
+  return $nets
+}
+
 # Early macro clock
 # Each macro has a clock gate of its own with its pair's enable. After the
 # tree is built, the gate's clock input is moved to the level of the clk
@@ -80,32 +97,142 @@ proc macro_register_mean {macro} {
   return [expr {$total / [llength $registers]}]
 }
 
-# Each macro's gate clock is moved in turn, which loads the tree for the
-# others, so the macros that end outside the settled band are chosen again
-# against the arrivals that the others left, for up to four rounds.
-proc choose_macro_clock {macro} {
-  set name [string map {\\ ""} [$macro getName]]
-  set gate [macro_gate_of $macro]
-  set clock_pin [$gate findITerm CLK]
-  if {![info exists ::macro_clock_levels($name)]} {
-    set ::macro_clock_levels($name) [tree_ancestors [$clock_pin getNet]]
-  }
-  set ancestors $::macro_clock_levels($name)
-  set best {}
-  for {set level 0} {$level < [llength $ancestors]} {incr level} {
-    $clock_pin disconnect
-    $clock_pin connect [lindex $ancestors $level]
-    estimate_parasitics -placement
-    set mean [macro_register_mean $macro]
-    set early [expr {$mean - [pin_arrival $name/A_CLK]}]
-    set miss [expr {abs($early - $::macro_clock_early)}]
-    puts [format "grade-b: %s at level %d (%s): %.3f ns early" $name $level [[lindex $ancestors $level] getName] $early]
-    if {$best eq {} || $miss < [lindex $best 1]} {
-      set best [list $level $miss]
+# Nets of the clk tree above every clock gate, with their driver's place
+proc free_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      lassign [pin_centre [$block findBTerm clk]] x y
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    lappend nets [list $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
     }
   }
+  return $nets
+}
+
+# Each gate takes its clock through a buffer of its own, which sits at the
+# driver of a net of the tree, so that the tree sees one more input there
+# and the wire to the gate hangs on the buffer. The nets whose driver lies
+# within macro_clock_reach of the gate, and those above its own leaf, are
+# tried with each buffer size, and the pair that brings the macro closest
+# to the amount is kept. A choice loads the tree for the others a little,
+# so then, one macro at a time, the macro farthest off tries its pairs
+# again, and a pair is kept only where it brings the farthest of all
+# twelve closer.
+set ::macro_clock_reach 400.0
+set ::macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc macro_clock_candidates {macro tree} {
+  set name [string map {\\ ""} [$macro getName]]
+  set gate [macro_gate_of $macro]
+  set ancestors [tree_ancestors [[$gate findITerm CLK] getNet]]
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_x [ord::dbu_to_microns $gate_x]
+  set gate_y [ord::dbu_to_microns $gate_y]
+  set candidates {}
+  foreach entry $tree {
+    lassign $entry net x y
+    if {$net in $ancestors || abs($x - $gate_x) + abs($y - $gate_y) <= $::macro_clock_reach} {
+      foreach size $::macro_clock_buffers {
+        lappend candidates [list $net $x $y $size]
+      }
+    }
+  }
+  return $candidates
+}
+
+proc macro_early {macro} {
+  return [expr {[macro_register_mean $macro] - [pin_arrival [string map {\\ ""} [$macro getName]]/A_CLK]}]
+}
+
+# The farthest of all macros from the amount, and that macro
+proc macro_clock_worst {macros} {
+  set worst {}
+  foreach key [lsort [dict keys $macros]] {
+    set off [expr {abs([macro_early [dict get $macros $key]] - $::macro_clock_early)}]
+    if {$worst eq {} || $off > [lindex $worst 0]} {
+      set worst [list $off $key]
+    }
+  }
+  return $worst
+}
+
+# The gate's own buffer, made on first use
+proc macro_clock_buffer {macro} {
+  set gate [macro_gate_of $macro]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [driver_iterm $net]
+  if {$driver ne "NULL" && [string match macro_clock_buffer_* [[$driver getInst] getName]]} {
+    return [$driver getInst]
+  }
+  set block [ord::get_db_block]
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_clock_buffer_*]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] macro_clock_buffer_$index]
+  set out [odb::dbNet_create $block macro_clock_$index]
+  $out setSigType CLOCK
+  [$buffer findITerm X] connect $out
+  [$buffer findITerm A] connect $net
   $clock_pin disconnect
-  $clock_pin connect [lindex $ancestors [lindex $best 0]]
+  $clock_pin connect $out
+  return $buffer
+}
+
+proc apply_macro_clock {buffer candidate} {
+  lassign $candidate net x y size
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+proc current_macro_clock {buffer} {
+  lassign [$buffer getLocation] x y
+  return [list [[$buffer findITerm A] getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [[$buffer getMaster] getName]]
+}
+
+proc choose_macro_clock {macro candidates} {
+  set buffer [macro_clock_buffer $macro]
+  set best {}
+  foreach candidate $candidates {
+    apply_macro_clock $buffer $candidate
+    set miss [expr {abs([macro_early $macro] - $::macro_clock_early)}]
+    if {$best eq {} || $miss < [lindex $best 1]} {
+      set best [list $candidate $miss]
+    }
+  }
+  apply_macro_clock $buffer [lindex $best 0]
+}
+
+proc improve_macro_clock {macros key candidates} {
+  set buffer [macro_clock_buffer [dict get $macros $key]]
+  set start [current_macro_clock $buffer]
+  set best [list $start [lindex [macro_clock_worst $macros] 0]]
+  foreach candidate $candidates {
+    apply_macro_clock $buffer $candidate
+    set worst [lindex [macro_clock_worst $macros] 0]
+    if {$worst < [lindex $best 1] - 0.001} {
+      set best [list $candidate $worst]
+    }
+  }
+  apply_macro_clock $buffer [lindex $best 0]
+  return [expr {[lindex $best 0] ne $start}]
 }
 
 proc hook_after_clock_tree {} {
@@ -116,44 +243,62 @@ proc hook_after_clock_tree {} {
   set macros [find_macros]
   set keys [lsort [dict keys $macros]]
 
-  # Each gate sits at its macro's clock pin, so that its output is a few
-  # microns of wire; legalization after the repair finds it a site.
+  # Each gate drives its macro's clock pin straight, without the buffer
+  # that the tree builder puts below a gate, and sits at that pin, so that
+  # its output is a few microns of wire; legalization after the repair
+  # finds it a site.
+  set block [ord::get_db_block]
   foreach key $keys {
     set macro [dict get $macros $key]
-    lassign [[$macro findITerm A_CLK] getAvgXY] - pin_x pin_y
+    set pin [$macro findITerm A_CLK]
     set gate [macro_gate_of $macro]
+    set gated [[$gate findITerm GCLK] getNet]
+    set net [$pin getNet]
+    $pin disconnect
+    while {$net ne $gated} {
+      set buffer [[driver_iterm $net] getInst]
+      if {[llength [$net getITerms]] > 1} {
+        error "grade-b: [$net getName] below [$gate getName] has other loads"
+      }
+      puts "grade-b: [$buffer getName] below [$gate getName] is removed"
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $above
+    }
+    $pin connect $gated
+    lassign [$pin getAvgXY] - pin_x pin_y
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
   }
   estimate_parasitics -placement
-  for {set round 1} {$round <= 4 && [llength $keys] > 0} {incr round} {
-    foreach key $keys {
-      choose_macro_clock [dict get $macros $key]
+  set tree [free_tree_nets]
+  set candidates [dict create]
+  foreach key $keys {
+    dict set candidates $key [macro_clock_candidates [dict get $macros $key] $tree]
+    choose_macro_clock [dict get $macros $key] [dict get $candidates $key]
+  }
+  estimate_parasitics -placement
+  for {set step 1} {$step <= 40} {incr step} {
+    lassign [macro_clock_worst $macros] off key
+    puts [format "grade-b: step %d, %s farthest, %.3f ns off" $step $key $off]
+    if {$off <= $::macro_clock_band || ![improve_macro_clock $macros $key [dict get $candidates $key]]} {
+      break
     }
-    estimate_parasitics -placement
-    set outside {}
-    foreach key [lsort [dict keys $macros]] {
-      set macro [dict get $macros $key]
-      set early [expr {[macro_register_mean $macro] - [pin_arrival [string map {\\ ""} [$macro getName]]/A_CLK]}]
-      if {abs($early - $::macro_clock_early) > $::macro_clock_band} {
-        lappend outside $key
-      }
-    }
-    puts "grade-b: round $round leaves [llength $outside] macros outside the band"
-    set keys $outside
   }
 
   estimate_parasitics -placement
   set record [open $::layout_dir/macro_clock.txt w]
-  puts $record "# macro gate register_mean_ns pin_ns early_ns clock_net"
+  puts $record "# macro gate register_mean_ns pin_ns early_ns tree_net buffer"
   foreach key [lsort [dict keys $macros]] {
     set macro [dict get $macros $key]
     set name [string map {\\ ""} [$macro getName]]
     set gate [macro_gate_of $macro]
     set mean [macro_register_mean $macro]
     set pin [pin_arrival $name/A_CLK]
-    puts $record [format "%s %s %.3f %.3f %.3f %s" $name [string map {\\ ""} [$gate getName]] \
-      $mean $pin [expr {$mean - $pin}] [[[$gate findITerm CLK] getNet] getName]]
+    set buffer [macro_clock_buffer $macro]
+    puts $record [format "%s %s %.3f %.3f %.3f %s %s" $name [string map {\\ ""} [$gate getName]] \
+      $mean $pin [expr {$mean - $pin}] [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName]]
     puts [format "grade-b: %s clocked %.3f ns early" $name [expr {$mean - $pin}]]
   }
   close $record
