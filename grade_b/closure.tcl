@@ -8,12 +8,14 @@ source [file join [file dirname [file normalize [info script]]] .. flow setup.tc
 source [file join [file dirname [file normalize [info script]]] .. flow geometry.tcl]
 read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
-foreach corner $layout_corners {
-  read_spef -corner $corner $::env(CLOSURE_SPEF_[string toupper $corner])
-}
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_capacity
+
+# The parasitics go after the constraints, whose wire values drop them
+foreach corner $layout_corners {
+  read_spef -corner $corner $::env(CLOSURE_SPEF_[string toupper $corner])
+}
 
 # Timing on the hand-off's parasitics
 report_worst_slack -max -digits 3

@@ -75,6 +75,7 @@ grade_b_session = mkdir -p $(2) && LAYOUT_DIR=$(2) LAYOUT_THREADS=$(LAYOUT_THREA
 # neither folder is the layout folder.
 ifeq ($(filter $(GRADE_B_ROUTE_DIR) $(GRADE_B_LAYOUT_DIR),$(LAYOUT_DIR)),)
 $(GRADE_B_EXTRACTED): $(GRADE_B_ROUTE_DIR)/final.def flow/handoff_extract.tcl
+	rm -rf $(GRADE_B_EXTRACT_DIR)
 	$(MAKE) --no-print-directory $(GRADE_B_EXTRACT_DIR)/$(TOP).spef LAYOUT_DIR=$(GRADE_B_ROUTE_DIR) HANDOFF_DIR=$(GRADE_B_EXTRACT_DIR) \
 		-o $(GRADE_B_ROUTE_DIR)/final.def
 	touch $@

@@ -5,6 +5,32 @@
 
 source [file join [file dirname [file normalize [info script]]] .. grade layout.tcl]
 
+# Corridors beside the column
+# The bank data of banks 0 and 3 climb to the incoming column through the
+# corridors between the column and the seabed pairs, whose Metal2 and
+# Metal4 tracks then carry all of it. Soft blockages keep the placer's
+# cells out of those corridors beside each pair, so that their tracks stay
+# for the routes; repair may still put buffers there.
+set ::corridor_margin 20.0
+
+rename hook_after_macro_placement grade_hook_after_macro_placement
+
+proc hook_after_macro_placement {macros} {
+  grade_hook_after_macro_placement $macros
+  set block [ord::get_db_block]
+  lassign [core_box] - core_y0 - core_y1
+  lassign [inst_box [dict get $macros peak,0,0]] - - column_x1 -
+  lassign [inst_box [dict get $macros seabed,2]] seabed_x0 - - south_y1
+  lassign [inst_box [dict get $macros seabed,1]] - north_y0 - -
+  foreach {y0 y1} [list $core_y0 [expr {$south_y1 + $::corridor_margin}] \
+      [expr {$north_y0 - $::corridor_margin}] $core_y1] {
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $column_x1] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $seabed_x0] [ord::microns_to_dbu $y1]]
+    $blockage setSoft
+    puts [format "grade-b: corridor kept free of cells from (%.1f %.1f) to (%.1f %.1f)" $column_x1 $y0 $seabed_x0 $y1]
+  }
+}
+
 # Spare flops
 # They take their clock from the nearest gate of clk as in release 2.0,
 # but never from a macro's own gate, whose output must reach its macro
@@ -127,12 +153,14 @@ proc free_tree_nets {} {
 # and the wire to the gate hangs on the buffer. The nets whose driver lies
 # within macro_clock_reach of the gate, and those above its own leaf, are
 # tried with each buffer size, and the pair that brings the macro closest
-# to the amount is kept. A choice loads the tree for the others a little,
+# to the amount is kept. The smallest buffer is left out, since with it
+# the long wires to the seabed macros came out up to 0.15 ns later after
+# routing than the placement's parasitics foretold. A choice loads the tree for the others a little,
 # so then, one macro at a time, the macro farthest off tries its pairs
 # again, and a pair is kept only where it brings the farthest of all
 # twelve closer.
 set ::macro_clock_reach 400.0
-set ::macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc macro_clock_candidates {macro tree} {
   set name [string map {\\ ""} [$macro getName]]
