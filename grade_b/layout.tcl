@@ -12,11 +12,48 @@ source [file join [file dirname [file normalize [info script]]] .. grade layout.
 # cells out of those corridors beside each pair, so that their tracks stay
 # for the routes; repair may still put buffers there.
 set ::corridor_margin 20.0
+set ::channel_growth 1
 
 rename hook_after_macro_placement grade_hook_after_macro_placement
 
+proc move_macro {inst rows} {
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + [ord::microns_to_dbu [expr {$rows * $::row_height}]]}]
+  $inst setPlacementStatus $status
+}
+
 proc hook_after_macro_placement {macros} {
   grade_hook_after_macro_placement $macros
+
+  # Channel mouths
+  # Each pair's channel grows by a row at either side, since the west
+  # mouths carry the macros' inputs, the read registers' scan links and
+  # the lanes' traffic on Metal3 and Metal5 alone, and with 17 rows the
+  # mouth of channel 1 or 2 ended 20 to 45 tracks over on Metal3. The
+  # gaps between the pairs, which global placement leaves empty, give the
+  # rows.
+  foreach bank {0 1 2 3} {
+    move_macro [dict get $macros peak,$bank,0] $::channel_growth
+    move_macro [dict get $macros peak,$bank,1] [expr {-$::channel_growth}]
+  }
+  puts "grade-b: each peak-list channel grown by [expr {2 * $::channel_growth}] rows"
+
+  # The bank data leave each channel by its east mouth and turn there
+  # towards the incoming column, beside the data of banks 0 and 3 that come
+  # down the corridors, so cells are kept out of the strip before the
+  # incoming registers across each mouth.
+  foreach bank {0 1 2 3} {
+    lassign [inst_box [dict get $macros peak,$bank,1]] - - column_x1 channel_y0
+    lassign [inst_box [dict get $macros peak,$bank,0]] - channel_y1
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $column_x1] \
+      [ord::microns_to_dbu [expr {$channel_y0 - $::corridor_margin}]] \
+      [ord::microns_to_dbu [expr {$column_x1 + $::incoming_box_gap}]] \
+      [ord::microns_to_dbu [expr {$channel_y1 + $::corridor_margin}]]]
+    $blockage setSoft
+  }
+
   set block [ord::get_db_block]
   lassign [core_box] - core_y0 - core_y1
   lassign [inst_box [dict get $macros peak,0,0]] - - column_x1 -
@@ -56,9 +93,13 @@ proc gated_clock_nets {} {
 # read registers. Every level is timed with the placement's parasitics.
 # The amount is 0.45 ns, not release 2.0's 0.40 ns, since the macro reads
 # need it for 0.1 ns of margin with the kit's Liberty, and the band keeps
-# every macro inside release 2.0's window of 0.295 to 0.558 ns.
+# every macro inside release 2.0's window of 0.295 to 0.558 ns. The
+# seabed store's gated subtree spans both east corners, and after routing
+# its registers arrived 0.067 ns earlier than the placement's parasitics
+# foretold, so its macros aim 0.05 ns higher.
 set ::macro_clock_early 0.45
-set ::macro_clock_band 0.07
+set ::seabed_clock_early 0.50
+set ::macro_clock_band 0.05
 
 proc macro_gate_of {macro} {
   set net [[$macro findITerm A_CLK] getNet]
@@ -181,6 +222,10 @@ proc macro_clock_candidates {macro tree} {
   return $candidates
 }
 
+proc macro_target {macro} {
+  return [expr {[string match *u_seabed* [$macro getName]] ? $::seabed_clock_early : $::macro_clock_early}]
+}
+
 proc macro_early {macro} {
   return [expr {[macro_register_mean $macro] - [pin_arrival [string map {\\ ""} [$macro getName]]/A_CLK]}]
 }
@@ -189,7 +234,8 @@ proc macro_early {macro} {
 proc macro_clock_worst {macros} {
   set worst {}
   foreach key [lsort [dict keys $macros]] {
-    set off [expr {abs([macro_early [dict get $macros $key]] - $::macro_clock_early)}]
+    set macro [dict get $macros $key]
+    set off [expr {abs([macro_early $macro] - [macro_target $macro])}]
     if {$worst eq {} || $off > [lindex $worst 0]} {
       set worst [list $off $key]
     }
@@ -240,7 +286,7 @@ proc choose_macro_clock {macro candidates} {
   set best {}
   foreach candidate $candidates {
     apply_macro_clock $buffer $candidate
-    set miss [expr {abs([macro_early $macro] - $::macro_clock_early)}]
+    set miss [expr {abs([macro_early $macro] - [macro_target $macro])}]
     if {$best eq {} || $miss < [lindex $best 1]} {
       set best [list $candidate $miss]
     }
@@ -360,7 +406,10 @@ proc hook_after_clock_tree {} {
 # box from the column to the first window slots' east edge and between
 # the two middle banks' outer macros; the copies take the middle of the
 # registers that they select for. Detailed placement may move them again.
-set ::incoming_box_gap 12.0
+# The box starts 24 um east of the column, which leaves the east mouths
+# room for the bank data to turn; at 12 um the mouth of channel 1 ended
+# 2 tracks over.
+set ::incoming_box_gap 24.0
 set ::incoming_box_width 160.0
 
 proc row_orients {} {
