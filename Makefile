@@ -174,7 +174,7 @@ test:
 # The whole sign-off: every result built again from the committed files,
 # then the own checks, the hand-off views and the sign-off command, and at
 # last the hand-off parasitics against those that the sign-off extracted.
-# It comes in two parts, which can run in sessions of their own, release
+# It comes in four parts, which can run in sessions of their own, release
 # 1.0 first since the others start from its database.
 # signoff-releases: release 1.0, and ECO 1 on its routed database, each
 # checked byte for byte against the layouts they signed off. The two
@@ -185,6 +185,10 @@ test:
 # memory.
 # signoff-ping-number: ECO 2 on the grade's routed database, which must
 # equal release 2.0's byte for byte. Its sign-off also runs alone.
+# signoff-grade-b: revision B of the grade, a new layout that keeps release
+# 2.1's pins and function. It needs release 2.1's build for its RTL proof,
+# abstract, antenna figures and frozen pins, so it comes last, and its
+# sign-off runs alone too.
 # Each run must end in SIGNOFF PASS, since the command exits 0 on OPEN too.
 RELEASE_SIGNOFF_CPUS ?= 8-14
 RELEASE_SIGNOFF_JOBS ?= 7
@@ -225,11 +229,12 @@ check-ping-number-def:
 
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
-.PHONY: signoff signoff-releases signoff-grade signoff-ping-number
+.PHONY: signoff signoff-releases signoff-grade signoff-ping-number signoff-grade-b
 signoff:
 	$(MAKE) signoff-releases
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-ping-number
+	$(MAKE) signoff-grade-b
 
 signoff-releases:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR) $(ALARM_DIR) $(SIGNOFF_LOGS)
@@ -291,3 +296,24 @@ signoff-ping-number:
 	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_ping_number.log)
 	$(MAKE) ping-number-handoff-spef-check
 	$(MAKE) ping-number-antenna
+
+GRADE_B_SIGNOFF_CPUS ?= 0-13
+GRADE_B_SIGNOFF_JOBS ?= 12
+signoff-grade-b:
+	$(MAKE) check-ping-number-def
+	rm -rf $(GRADE_B_SYNTH_DIR) $(GRADE_B_LAYOUT_DIR) $(GRADE_B_CHECK_DIR) $(GRADE_B_HANDOFF_DIR) \
+		$(GRADE_B_DIR)/equivalence $(GRADE_B_DIR)/rtl_equivalence $(SIGNOFF_LOGS)/$(TOP)_170b.log
+	$(MAKE) grade-b
+	$(MAKE) grade-b-check-route
+	$(MAKE) grade-b-equivalence
+	$(MAKE) grade-b-rtl-equivalence
+	$(MAKE) grade-b-checks
+	$(MAKE) grade-b-check-macro-clock
+	$(MAKE) grade-b-handoff
+	$(MAKE) grade-b-kit-timing
+	@mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(GRADE_B_SIGNOFF_CPUS) signoff run signoff/$(TOP)_170b.toml -j $(GRADE_B_SIGNOFF_JOBS) \
+		2>&1 | tee $(SIGNOFF_LOGS)/$(TOP)_170b.log
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_170b.log)
+	$(MAKE) grade-b-handoff-spef-check
+	$(MAKE) grade-b-antenna
