@@ -151,11 +151,16 @@ Macro                                           E (ns) Read     Control   Addres
 
 All twelve macros hang four levels above their gate's leaves on a
 ``sg13g2_buf_2``. The tree's levels give 0.126 to 0.396 ns, against the
-derived window of 0.295 to 0.558 ns: five macros got less than its lower
+derived window of 0.295 to 0.558 ns: four macros got less than its lower
 end, and the seabed macros of banks 2 and 3 least of all, so their reads
 are the design's two worst setup paths. Every read still meets setup, and
 hold of the reads at fast keeps more than 1.6 ns, so a larger amount would
 have been safe; the hook offers only the levels of the built tree.
+
+The project's early-clock check, which measures the database as built,
+later found two macros below the window (0.242 and 0.241 ns), because
+this record took each register mean before that macro's buffer loaded the
+gate.
 
 Skew
 ----
@@ -219,7 +224,7 @@ What failed or went unchecked
   attempts.
 * The vote window's setup with the kit's edition is +0.001 ns, which
   meets the target with no margin.
-* Five macros got less early clock than the derived window's lower end;
+* Four macros got less early clock than the derived window's lower end;
   their paths meet.
 * The two kit-edition sessions differ by 17 ps on hold at fast; not
   traced.
