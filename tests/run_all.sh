@@ -89,9 +89,16 @@ step alarm-gate make alarm-check-route
 step alarm-early signoff run signoff/bottom_tracker_alarm.toml --early build/alarm/final.def --out build/signoff/alarm_early
 step alarm-equivalence make alarm-equivalence
 
+collect grade-signoff-sources
+
+# Sources of revision B, release 2.1's with the revision's patch, on the
+# cores that the grade's sources had
+step grade-b-sources make grade-b-sources
+begin grade-b-signoff-sources taskset -c 12-14 signoff run signoff/bottom_tracker_170b.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/grade_b_sources -j 3
+
 # The grade: a new layout through detailed routing, the slack gate,
 # constraints and taps, and equivalence with its RTL
-collect grade-signoff-sources
 step grade-route make grade-route
 step grade-gate make grade-check-route
 step grade-early signoff run signoff/bottom_tracker_170.toml --early build/grade/layout/placed.def --out build/signoff/grade_early
@@ -105,6 +112,18 @@ step ping-number-gate make ping-number-check-route
 step ping-number-early signoff run signoff/bottom_tracker_ping_number.toml --early build/ping_number/final.def \
   --out build/signoff/ping_number_early
 step ping-number-equivalence make ping-number-equivalence
+
+# Revision B: a new layout through detailed routing, the slack gate,
+# constraints and taps, equivalence with its RTL, and its RTL's with
+# release 2.1's. Its sources are collected last, since the layout does
+# not wait for them.
+step grade-b-route make grade-b-route
+step grade-b-gate make grade-b-check-route
+step grade-b-early signoff run signoff/bottom_tracker_170b.toml --early build/grade_b/layout/placed.def \
+  --out build/signoff/grade_b_early
+step grade-b-equivalence make grade-b-equivalence
+step grade-b-rtl-equivalence make grade-b-rtl-equivalence
+collect grade-b-signoff-sources
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
