@@ -271,6 +271,41 @@ foreach {master lib} $sram_libs {
     puts $record [format "  %-32s %-28s %8.4f  %s" $master $when $energy $note]
   }
 }
+
+# Cells that the revision adds or changes
+# Each group's total power, summed over its cells, so that the revision and
+# release 2.0 can be set side by side. A group without cells reads 0.
+set groups {
+  "macro clock gates"        {^(g_bank\[[0-3]\]\.u_bank\.g_half\[[01]\]|u_seabed\.g_bank\[[0-3]\])\.u_macro_gate\.}
+  "macro clock buffers"      {^macro_clock_buffer_[0-9]+$}
+  "pair and store gates"     {^(g_bank\[[0-3]\]\.u_bank|u_seabed)\.u_gate\.}
+  "rotation select copies"   {^u_window\.rotation_copy}
+  "rotation select original" {^u_sequencer\.read_rotation\[1\]}
+  "output stage registers"   {^u_output\.}
+  "inferred gates of the output stage" {^clockgate\$_([2-9]|1[0-9]|2[0-2])$}
+}
+puts $record "\ncell group                               cells   total (mW)"
+foreach {label pattern} $groups {
+  set cells {}
+  foreach inst [get_cells *] {
+    if {[regexp $pattern [plain [get_full_name $inst]]]} {
+      lappend cells $inst
+    }
+  }
+  set total 0.0
+  if {[llength $cells] > 0} {
+    sta::redirect_string_begin
+    report_power -instances $cells -digits 8
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[llength $words] == 5 && [string is double -strict [lindex $words 3]]} {
+        set total [expr {$total + [lindex $words 3]}]
+      }
+    }
+  }
+  puts $record [format "%-40s %5d %12.4f" $label [llength $cells] [expr {$total * 1e3}]]
+}
 close $record
 
 set in [open $out_dir/power_$stage.txt]
