@@ -301,12 +301,13 @@ GRADE_B_SIGNOFF_CPUS ?= 0-13
 GRADE_B_SIGNOFF_JOBS ?= 12
 signoff-grade-b:
 	$(MAKE) check-ping-number-def
-	rm -rf $(GRADE_B_SYNTH_DIR) $(GRADE_B_LAYOUT_DIR) $(GRADE_B_CHECK_DIR) $(GRADE_B_HANDOFF_DIR) \
+	rm -rf $(GRADE_B_SYNTH_DIR) $(GRADE_B_ROUTE_DIR) $(GRADE_B_LAYOUT_DIR) $(GRADE_B_CHECK_DIR) $(GRADE_B_HANDOFF_DIR) \
 		$(GRADE_B_DIR)/equivalence $(GRADE_B_DIR)/rtl_equivalence $(SIGNOFF_LOGS)/$(TOP)_170b.log
 	$(MAKE) grade-b
 	$(MAKE) grade-b-check-route
 	$(MAKE) grade-b-equivalence
 	$(MAKE) grade-b-rtl-equivalence
+	$(MAKE) grade-b-merge-copies-fault
 	$(MAKE) grade-b-checks
 	$(MAKE) grade-b-check-macro-clock
 	$(MAKE) grade-b-handoff
