@@ -123,9 +123,15 @@ def macro_table(timing, record):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.split()
-        if len(fields) != 6:
+        # Release 2.0's record (macro, mean, pin, early, levels, buffer), or
+        # the revision's and the early-clock check's (macro, gate, mean, pin,
+        # early, and two more)
+        if len(fields) == 6:
+            early[fields[0]] = float(fields[3])
+        elif len(fields) == 7:
+            early[fields[0]] = float(fields[4])
+        else:
             raise SystemExit(f"FAIL: unparsed line of {record}: {line.rstrip()}")
-        early[fields[0]] = float(fields[3])
     if not early:
         raise SystemExit(f"FAIL: no macro in {record}")
     _, slow = read_run(os.path.join(timing, "func", "slow_1p08V_125C", "sta.tsv"))
