@@ -28,16 +28,27 @@ def connection(component, pin):
     return f"( {def_name(component)} {pin} )"
 
 
-def net_line(item):
-    found = [index for index, line in enumerate(lines) if line.lstrip().startswith("- ") and f" {item} " in line]
+# A net with many pins runs on over several lines, and only its first
+# starts with "- ".
+def item_line(item):
+    found = [index for index, line in enumerate(lines) if f" {item} " in f" {line.strip()} "]
     if len(found) != 1:
         fail(f"{len(found)} nets hold {item}")
     return found[0]
 
 
+def net_line(item):
+    index = item_line(item)
+    while not lines[index].lstrip().startswith("- "):
+        index -= 1
+        if index < 0:
+            fail(f"no net starts above {item}")
+    return index
+
+
 def move(item, target):
-    source = net_line(item)
-    lines[source] = lines[source].replace(f" {item}", "", 1)
+    source = item_line(item)
+    lines[source] = (" " + lines[source]).replace(f" {item}", "", 1)[1:]
     lines[target] = re.sub(r"^(\s*- \S+)", lambda match: f"{match.group(1)} {item}", lines[target])
 
 
