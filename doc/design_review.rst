@@ -419,3 +419,110 @@ loads. In this ECO no clock net gains one, because the flops keep their
 clocks. The reset net that takes the three flops has 4 loads, and the
 nets of ``valid``, ``last`` and ``ready`` have 2, 3 and 2. The sign-off's
 electrical and clocks checks cover both on the ECO database (run eco-2).
+
+Revision B
+----------
+
+The plan of revision B of the grade, released as 2.2 (Specification,
+Revision B), was reviewed the same way against the requirements, the
+plans of releases 2.0 and 2.1, the grade's closure record, ECO 2's
+record, the pending list, the grade's constraints, the sequencer's and
+window's RTL with both patches, and the grade's layout script. The review
+followed a normal ping, a stall, the last record of a ping, reset, and
+the budgets. The last column names the test or run that covers each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - A first draft put a second register behind the ping number, loaded
+       with the record. Release 2.1 drives N + 1 on bits 127:125 once the
+       last record is accepted, while the draft kept N for the 33,000
+       cycles until the next record, and kept the old number after
+       ``rst_n``. The testbench samples accepted records only and would
+       pass.
+     - Serious
+     - The counter flops stay the output registers of
+       ``rec_tdata[127:125]``, as in release 2.1 (Specification, Revision
+       B, Ping number at the record pins).
+     - ``make grade-b-rtl-equivalence``: release 2.1's netlist and the
+       revision's compared register by register from the first frame
+       (all three proofs pass, the last EQUIVALENT in mode strict)
+   * - B2
+     - One-hot copies of the rotation select (4 bits) have no one-to-one
+       partner in the 2-bit ``read_rotation[1]``, and the register-paired
+       equivalence already gave no answer on release 2.0's spares and ECO
+       2's used spare flops.
+     - Serious
+     - Every copy is an exact 2-bit copy loaded like the original, any
+       decode is logic after it, and the copies are merged into the
+       original by a script that refuses one whose cell, clock, data or
+       reset differs. Free pairing gave no answer and is not used, and an
+       undecided proof fails.
+     - ``make grade-b-rtl-equivalence``, and ``make
+       grade-b-merge-copies-fault``, which refuses a copy loaded from
+       ``read_rotation[0][1]``. The vote window class at slow with the
+       sign-off's edition (+0.287 ns) and the kit's (+0.115 ns, against +0.001 ns in release 2.1)
+   * - B3
+     - A buffer below the pair's gate can't reach the early-clock window.
+       Release 2.0's hook tried every net from the leaf up to the gate's
+       output with three sizes, and the gated subtree is only 0.13 to
+       0.40 ns deep, so all twelve macros ended at 0.126 to 0.396 ns.
+     - Serious
+     - Each macro has a clock gate of its own with its pair's enable and
+       ``scan_en`` on its test enable, clocked from the tree level that
+       gives 0.45 ns, and its enable and the control pins are budgeted
+       for the early amount.
+     - ``make grade-b-check-macro-clock`` on the clock tree's database
+       (0.413 to 0.549 ns), with its fault
+       ``macro_clock_late``. The clock gate enable and macro control pin
+       classes with both editions (+0.911 and +0.926 ns with the sign-off's, +0.853 and +0.791 ns with the kit's)
+   * - B4
+     - A first draft ran each layout session at one corner, so that the
+       port references are chosen after the parasitics. Hold repair at
+       fast would then no longer see setup at slow, and with only
+       +0.1025 ns on ``bf_tvalid`` (kit's edition) a fast-only repair can
+       push it under the bar. The reading order also lives in the flow
+       stages that releases 1.0 and 2.0 run, and a change there alters
+       the route-8 and grade-4 checksums that ECO 2's stage needs.
+     - Serious
+     - The references are chosen in one-corner sessions after the routed
+       design's parasitics and handed to the revision's closure through
+       its own settings. Repair stays in two-corner sessions, the flow's
+       defaults stay, and ``bf_tvalid``'s logic is shortened.
+     - The four release checksums (route-8, eco-1, grade-4, eco-2) in
+       ``make signoff``. The port classes in the layout's closure
+       session, the hand-off check and the class session (``bf_*``
+       +0.402 ns and ``rec_tready`` +0.173 ns with the kit's edition)
+   * - B5
+     - The first power goal locked release 2.1's 91.6 mW against a
+       measured 91.5775 mW, leaving 22 uW for a new placement, twelve
+       macro gates and the select copies. ECO 1's smaller change cost
+       0.12 mW.
+     - Serious
+     - The locked goal is 92.5 mW, release 2.1's figure and about 1%, and
+       the Specification gives each change's cost from a breakdown
+       measured at placement.
+     - The sign-off's power goal (90.078 mW against 92.5 mW), and
+       the project's power report by group beside release 2.0's (``make
+       grade-b-measure-power``)
+
+The review could not show, and left to measurement, the capacity of the
+west mouths against the nets that cross them (``make
+grade-b-measure-mouths``), the kit-edition slack of the bank data into
+the incoming column (``make grade-b-measure-column``), whether synthesis
+puts the ping counter behind a clock gate with ``rec_tready`` on its
+enable, and the power of the macros' clock pins while ``A_MEN`` is low
+(``make grade-b-measure-power``). In release 2.1's netlist ``rec_tready``
+was on the enables of 21 inferred gates of the skid buffer's second
+entry, and the revision's synthesis gives the output stage no inferred
+gate (Specification, Revision B, Record ready). The review also counted
+four macros below the window, not five as the grade's closure record
+said, and the record now reads four.

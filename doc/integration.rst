@@ -256,6 +256,65 @@ The pin nets of the record port are not touched. The antenna figures of
 ``rec_tdata[127:125]`` stay as in release 2.0, and every input's block-side
 ratio stays at most 50 (``make ping-number-antenna``).
 
+Release 2.2 (revision B)
+------------------------
+
+Release 2.2 is revision B of the 170 MHz grade (Specification, Revision
+B), a new layout of release 2.1's function. ``make grade-b-handoff``
+writes the same set of views as release 2.1 from the revision's final
+design (``build/grade_b/layout``) into ``build/grade_b/handoff``, through
+the grade's hand-off rules and with the same checks. As for the releases
+before it, the chip takes one release's views as a whole.
+
+Release 2.2 drops in where release 2.1 sits. ``make grade-b-lef-check``
+compares its LEF abstract with release 2.1's: the same size, 2,116.8 x
+1,587.6 um, and all 385 pins equal in direction, use and shapes. The
+ports, the record format, the registers, the clocks and the port budgets
+are those of release 2.1, and software sees no change (Interface
+specification).
+
+What the chip gains is margin with the kit's Liberty edition, with which
+it times the block. ``make grade-b-kit-timing`` requires at least
++0.100 ns of setup at slow and at least +0.050 ns of hold at fast in both
+modes, where releases 2.0 and 2.1 required 0. The hand-off timer with
+that edition reads, by class (``make grade-b-kit-classes``, release
+2.1's column from runs/eco-2.rst), in ns:
+
+=========================================== =========== ===========
+Class                                       Release 2.1 Release 2.2
+=========================================== =========== ===========
+Setup at slow, ``func``, worst of all       +0.0011     +0.1081
+Vote window                                 +0.001      +0.115
+Macro read into the read registers          +0.180      +0.108
+Bottom picker and seabed update             +0.082      +0.195
+Clock gate enables                          +1.082      +0.853
+Macro control pins                          +0.887      +0.791
+Input ports ``bf_*``                        +0.104      +0.402
+Input port ``rec_tready``                   +0.057      +0.173
+Hold at fast, ``func``, worst of all        +0.0616     +0.1134
+Hold into the macros                        +0.170      +0.244
+=========================================== =========== ===========
+
+What changes for the chip:
+
+* Masks. Every cell is placed again, so every mask layer changes, the
+  base layers included, and none of release 2.1's masks can be reused.
+* Timing models. New models at slow and fast, compared with the block as
+  before (at most 0.1 ps optimistic over 1,356 port checks).
+* Power. The sustained workload takes 90.078 mW in the sign-off's
+  power check (91.578 mW in release 2.1), and the project's power report
+  gives 97.965 mW busy and 2.396 mW idle at the typical corner.
+* Scan. The chains are stitched again on the new placement
+  (15 chains of 765 or 766 flops on ``clk``, one of 275 on ``hclk``),
+  so test patterns must be
+  generated from release 2.2's netlist.
+* Spare cells. 130 free groups are placed afresh, and the farthest cell is
+  146.2 um from one. Their places are in
+  ``build/grade_b/layout/spares.txt``.
+* Antennas. Every input's block-side ratio is at most 50, the largest
+  38.80 at ``bf_tdata[70]`` (``make grade-b-antenna``, beside release
+  2.1's figures).
+
 Parasitics
 ----------
 

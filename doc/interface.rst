@@ -11,6 +11,12 @@ release 1.0, release 2.0 is release 1.1 with a 170 MHz core clock, and
 release 2.1 adds the ping number in record bits 127:125. The ports are the
 same in every release. What releases 1.1 and 2.1 add is marked as such.
 
+Release 2.2, revision B of the 170 MHz grade, is a new layout of release
+2.1's function and changes nothing on this page. Its ports, pin shapes and order,
+LEF abstract, timing budgets, record format, registers and behaviour at
+every port are release 2.1's, and everything said here of release 2.1
+holds for it.
+
 Ports
 -----
 

@@ -1551,3 +1551,376 @@ Figure                                       Planned     Bound   Measured
 ``nets_rerouted``                            about 20    31      29
 Farthest cell from a free spare group (um)   below 300   300     279.4
 ============================================ =========== ======= ===================
+
+Revision B (release 2.2)
+------------------------
+
+Release 2.1 meets every limit, but the chip times the block with the
+kit's own Liberty edition, and with that edition the block keeps almost
+no margin. Revision B lays the grade out afresh with the causes of the
+small margins removed. It drops in where release 2.1 sits, with the same
+function, pins and outline, and is released as 2.2.
+
+Function and interface
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================== =========================================================
+Item                 Rule
+==================== =========================================================
+Function             Release 2.1's, bit for bit, record bits 127:125
+                     included. The model and the testbench are release
+                     2.1's, unchanged.
+Latency, throughput  Unchanged. The vote latency stays 9 cycles and the
+                     throughput case 33,811 clock edges, since the RTL is
+                     proved equal to release 2.1's (Equivalence, below).
+Pins, outline        Release 2.0's outline, pin shapes, layers and order, so
+                     the LEF abstract equals release 2.1's pin for pin.
+Budgets              Release 2.0's clocks, uncertainty, port budgets and
+                     scan modes.
+Spares               Release 2.0's plan, made afresh on the new placement,
+                     with 130 free groups and every cell within about
+                     150 um of one.
+==================== =========================================================
+
+How the revision is made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's RTL change is ``grade_b/rtl.patch``, applied on top of
+release 2.1's patched sources in a copy under ``build/grade_b/src``.
+Releases 1.0 to 2.1 keep their sources, so ``make signoff`` still
+rebuilds each of them to its checksum (route-8, eco-1, grade-4 and eco-2)
+before it builds the revision. The patched RTL is synthesized with the
+grade's settings and constraints, and the output stage's registers get
+no inferred clock gate (Record ready, below). Synthesis gives 54,286
+cells, 11,623 flops (11,611 in release 2.1, plus the twelve bits of the
+select copies) and 40 clock gates (49 in release 2.1, less the 21
+inferred gates of the skid buffer, plus the twelve macro gates).
+
+The layout takes release 2.0's floorplan, settings and flow stages, and
+``grade_b/layout.tcl`` changes only what the sections below need. A
+closure stage then repairs the routed design on the hand-off's
+parasitics (Port references and closure, below). ``make grade-b`` builds
+the whole database into ``build/grade_b/``.
+
+The sign-off level is ``bottom_tracker_170b``. Its locked limits are the
+grade's, with two goals added, setup of at least +0.100 ns at slow in
+``func`` and power of at most 92.5 mW. Its ``[frozen]`` table starts from
+release 2.1's routed DEF and keeps the pins, the pin order and the
+outline. The base layers change, since every cell is placed again.
+
+Changes
+~~~~~~~
+
+Each change answers a figure in the run records of release 2.0 (the
+grade's closure record, runs/closure-170.rst) or release 2.1 (ECO 2's
+record, runs/eco-2.rst). Slacks are setup at slow with the kit's edition
+unless another is named.
+
+================================ ================================================== ====================
+Change                           Figure that calls for it                           Record
+================================ ================================================== ====================
+Rotation select copies           vote window +0.0011 ns, from                       releases 2.0 and 2.1
+                                 ``u_sequencer.read_rotation[1][1]`` into
+                                 ``u_window.incoming[1][23]``
+Ping number at the record pins   release 2.1's counter flops drive                  release 2.1
+                                 ``rec_tdata[127:125]`` (Design review, B1)
+Macro clock gates                early clock 0.126 to 0.396 ns against 0.295 to     release 2.0
+                                 0.558 ns, four of twelve below
+Channel mouths and corridors     global route 39 tracks over, 48 after repair, at   release 2.0
+                                 the west mouths of banks 1 to 3
+Port references and closure      a port reference register 17.7 ps from its         release 2.1
+                                 clock's mean at fast, chosen before parasitics
+Beat valid                       ``bf_tvalid`` into ``u_input.framing_error``       release 2.1
+                                 +0.1025 ns, against the bar of +0.100 ns
+Record ready                     ``rec_tready`` +0.057 ns (+0.183 ns in 2.0)        release 2.1
+================================ ================================================== ====================
+
+Rotation select copies
+^^^^^^^^^^^^^^^^^^^^^^
+
+The 2-bit select ``u_sequencer.read_rotation[1]`` drives the 4:1
+multiplexers of all three rows of the incoming column, about 235 after
+synthesis. In release 2.0 its buffer tree was the worst path with the
+kit's edition, and its nets pulled the incoming registers west into the
+mouths of the bank channels.
+
+The window now keeps six exact 2-bit copies, ``u_window.rotation_copy[row][half]``,
+one for each row and each half of the row's list word (bits 62:0 and
+125:63). Each is loaded from ``read_rotation[0]`` on the pipeline clock
+with no enable and no reset, exactly as the original is, and the stall
+stops that clock for the sequencer and the window alike. Every copy
+therefore equals the original in every cycle, and the multiplexers of each
+row half read their own copy, about a sixth of the load each. The
+original still drives the centre's first-return flag. A decode, if one is
+ever wanted, is logic after a copy and never the copy itself (Design
+review, B2). The assertion ``a_rotation_copy`` checks in every simulation
+that each copy equals the original, with ``===``, so that both are
+unknown alike before the first pipeline clock. No cycle is added.
+
+Ping number at the record pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The counter of release 2.1 stays as it is. Its three flops are the output
+registers of ``rec_tdata[127:125]`` and drive those pins directly, between
+records and after ``rst_n`` too. A second register behind the counter
+would hold the old number after the last record is accepted and after a
+reset, and the pins would then differ from release 2.1's in those cycles
+(Design review, B1). The flops belong to the output stage, which sits at
+the east edge beside the record pins.
+
+Macro clock gates
+^^^^^^^^^^^^^^^^^
+
+Release 2.0 hung each macro's clock on a buffer below its pair's clock
+gate (Release 2.0, Early macro clock). A buffer below the gate can never
+arrive before the gate's output, and the gated subtree is only 0.13 to
+0.40 ns deep, so the window could not be reached that way (Design review,
+B3).
+
+Each of the twelve macros now has a clock gate of its own in the RTL,
+``u_macro_gate``, with its pair's enable (the store's, for the seabed
+macros) and ``scan_en`` on its test enable. It opens in the same cycles as
+the pair's gate, so each macro is clocked in the same cycles as before.
+After the clock tree is built the layout does the following for each
+macro:
+
+* The gate drives the macro's clock pin directly. The buffer that the tree
+  builder puts below the gate is removed, and the gate is placed at the
+  macro's clock pin.
+* The gate takes its clock through a buffer of its own (``sg13g2_buf_4``,
+  ``_8`` or ``_16``), placed at the driver of a net of the ``clk`` tree
+  above the clock gates. The nets tried are those whose driver lies within
+  400 um of the gate, and those above the gate's own leaf.
+* The net and size are chosen so that the macro's clock pin arrives
+  0.45 ns before the mean arrival at the pair's read registers. Each choice
+  loads the tree a little for the others, so the macro farthest from the
+  amount then chooses again, until all twelve lie within 0.05 ns of it or
+  no choice brings the farthest closer.
+
+The amount is 0.45 ns rather than release 2.0's 0.40 ns, because the
+macro reads need it for 0.1 ns of margin with the kit's edition. The
+seabed macros aim at 0.50 ns, because the store's subtree spans both east
+corners and its registers arrived 0.067 ns earlier after routing than the
+placement's parasitics foretold on a trial layout. The band of 0.05 ns
+keeps every macro inside release 2.0's window of 0.295 to 0.558 ns. The smallest buffer is left out,
+because with it the long wires to the seabed macros came out up to
+0.15 ns later after routing than the placement's parasitics foretold.
+Spare flops never take their clock from a macro gate, whose output must
+reach its macro alone.
+
+The gate's enable and the macro's control pins now lose about the early
+amount. With the kit's edition release 2.0 had +1.082 ns on the clock
+gate enables and +0.887 ns on the control pins, which leaves room for
+0.45 ns. The layout writes each macro's amount, tree net and buffer to
+``macro_clock.txt``, and ``make grade-b-check-macro-clock`` checks the
+amounts on the clock tree's database against release 2.0's window
+(checks/README.rst). On release 2.0's own database that check finds two
+macros below the window (0.242 and 0.241 ns), where release 2.0's record
+counts four, since the record took each mean before the macro's buffer
+loaded the gate.
+
+Channel mouths and corridors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+All traffic between the lanes and the vote unit passes the west mouths of
+the bank channels. On release 2.0's database the worst mouth is that of
+bank channel 2, 46 tracks over after global routing, and the macro inputs
+are the largest group of the 278 nets that cross it (118). Release 2.0's
+three attempts at the incoming registers moved that overflow without
+clearing it. With the select local to the column its nets leave the
+mouths, and two more settings keep the rest clear.
+
+*Incoming column.* The incoming registers and the select copies are held
+(``FIRM``) east of the peak-list column during global placement and
+released after it. Each register takes the free site nearest the window
+register that it feeds, in a box that starts 24 um east of the column, is
+160 um wide and spans the two middle banks. The 24 um leave the east
+mouths room for the bank data to turn, and soft blockages keep cells out
+of that strip across each east mouth, 20 um beyond the channel on either
+side. Each copy takes the middle of
+the registers that it selects for. Left free, the placer drew rows 0 and
+2 of the column west of the macros, and their data crossed the column
+twice. A placement region was tried and does not serve, because the placer
+keeps every other cell out of a region, the multiplexers included.
+
+*Corridors.* The data of banks 0 and 3 climb to the incoming column
+through the corridors between the column and the seabed pairs. Soft
+blockages keep the placer's cells out of those corridors, from the core's
+edge to 20 um past each seabed pair, so that their Metal2 and Metal4
+tracks stay for the routes. Repair may still put buffers there.
+
+*Channel widths.* Each peak-list channel grows by a row at either side, to
+19 rows, and the gaps between the pairs, which global placement leaves
+empty, give the rows. Even with the read data gone the west mouths carry
+the macros' inputs (about 140 nets), the read registers' scan links and
+the lanes' traffic on Metal3 and Metal5 alone, and with 17 rows the mouth
+of channel 1 still ended 20 tracks over on Metal3. With 19 rows each
+mouth has 189 Metal3 tracks across it instead of 172.
+
+The west mouths no longer overflow. The revision's global route ends
+1 track over, at its first route and after repair, against 39 and 48 in
+release 2.0. That track lies in the 1.8 um sliver that the column's east
+edge leaves in a gcell at the top of channel 2's east mouth, where release
+1.0's listed track lay too, and is listed in ``signoff/pending``.
+
+Port references and closure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout stages choose the port budgets' reference registers before
+they read parasitics, with both corners loaded, and so put port figures
+up to 17.7 ps away from the hand-off check's (runs/eco-2.rst, The 17 ps
+between the two kit-edition sessions). The flow's stages and their
+defaults stay as they are, since releases 1.0 and 2.0 run them. The
+revision instead adds a closure stage on its routed design:
+
+1. The routed design is extracted as the hand-off extracts it. The
+   extraction is made again whenever the routed design changes, so that
+   the closure never times another netlist's parasitics.
+2. One session for each corner reads that corner's parasitics and then
+   the constraints, and records the register that each port delay names
+   (``grade_b/references.tcl``). The ``-max`` delays take the slow
+   corner's choice and the ``-min`` delays the fast corner's, as the
+   hand-off constraints do.
+3. The closure session (``grade_b/closure.tcl``) reads the routed
+   database, the constraints with those registers, and the parasitics of
+   both corners. It repairs setup and hold at both corners, so that hold
+   repair at fast still sees setup at slow (Design review, B4), with a
+   hold margin of 0.07 ns, the hand-off's bar of 0.05 ns and 0.02 ns for
+   the routes that the repair changes. It routes again what changed and
+   writes the final views.
+
+The layout settings put each recorded register into the port delay of
+the same constraints line. A port delay without a recorded register stops
+the session.
+
+Beat valid
+^^^^^^^^^^
+
+With the kit's edition ``bf_tvalid`` into ``u_input.framing_error`` had
++0.1025 ns in release 2.1. The input stage now forms every term that
+``bf_tvalid`` qualifies (the taken beat, the count end, the ping start and
+the framing error) from its registers and ``bf_tlast`` first, so that
+``bf_tvalid`` meets one gate before each flop. The function does not
+change.
+
+Record ready
+^^^^^^^^^^^^
+
+In the netlists of releases 2.0 and 2.1 synthesis put ``rec_tready``,
+inverted, on the enables of 21 inferred clock gates of the skid buffer's
+second entry (126 bits). A gate's enable is timed at the gate, ahead of
+its subtree, and ECO 2 loaded the port's input buffer further, so the
+port kept +0.057 ns. The revision's synthesis gives the output stage's
+registers (``u_output.*``) no inferred gate. They stay behind the stage's
+own gate ``u_output.u_gate`` and hold by their enables. ``rec_tready``
+then has two loads, the OR that frees the output register and the AND of
+the pop, which feeds ``popped`` and the ping number.
+
+Equivalence
+~~~~~~~~~~~
+
+``make grade-b-rtl-equivalence`` proves the revision's RTL equal to
+release 2.1's patched RTL by a chain of three proofs. Release 2.1's RTL is
+compared with its synthesized netlist, and the revision's RTL with its
+own, both as for the releases. The two netlists are then compared
+register by register from the first frame, so that every pin, bits
+127:125 included, must equal release 2.1's in every cycle after reset
+(Design review, B1).
+
+The six select copies have no partner in release 2.1's netlist. Before
+the last proof ``grade_b/merge_copies.py`` therefore writes a copy of the
+revision's netlist in which the twelve copy bits are merged into the
+original. It moves every load of a copy to the original's output and
+removes the copy. It refuses a copy whose cell, clock, data or reset pin
+differs from the original's, so only registers that equal the original in
+every cycle are merged. A copy loaded from ``read_rotation[0][1]`` instead
+of ``read_rotation[0][0]`` is refused (``make
+grade-b-merge-copies-fault``). Each macro gate is taken as a copy of its
+pair's gate, and release 2.1's inferred gates of the output stage as
+enables of their flops (tools/README.rst). Pairing registers freely gave
+no answer in each mode tried, so it is not used (Design review, B2). Each
+of the three proofs must end in a pass, and an undecided one fails.
+
+``make grade-b-equivalence`` compares the revision's netlist after
+closure with its synthesized netlist as for the grade's layout, with
+registers paired freely because of the spare flops (Verification
+specification, Equivalence of the grade's layout). Release 2.1's nineteen
+simulator runs pass on the revision's sources (``make grade-b-sim``).
+
+Targets
+~~~~~~~
+
+Every limit of the 170 MHz grade still holds. On top of those the
+revision has these targets. The revision's figures are from its layout
+of commit 9db3e9a, its own checks, hand-off and kit timing, and its whole
+sign-off run (runs/closure-170b.rst, runs/release-2.2.rst).
+
+================================== ============================== =========================== ===========================
+Target                             Bar                            Release 2.1                 Revision B
+================================== ============================== =========================== ===========================
+Setup at slow, ``func``,           at least +0.100 ns (locked     +0.112 ns                   +0.144 ns
+sign-off's edition                 goal)
+Setup at slow, both modes, kit's   at least +0.100 ns             +0.0011 ns (vote window)    +0.1081 ns (macro reads),
+edition, every path class                                                                     +4.108 ns in ``shift``
+Hold at fast, both modes, kit's    at least +0.050 ns             +0.0616 ns                  +0.1134 ns, +0.1135 ns
+edition                                                                                       in ``shift``
+Power, sustained workload,         at most 92.5 mW (locked goal)  91.6 mW                     90.078 mW
+typical corner
+Early clock of each macro          inside 0.295 to 0.558 ns       4 of 12 below               0.413 to 0.549 ns
+Global-route overflow after        none                           48 tracks, listed           1 track, listed
+repair
+Router DRC markers, DRC, LVS,      none                           none                        none
+antennas
+Block-side antenna ratio of each   at most 50                     27.16                       38.80 (``bf_tdata[70]``)
+input
+Scan chains                        16, none over 1,000, shift     765 on ``clk``              766 on ``clk``, 275 on
+                                   test passing                                               ``hclk``, shift passing
+Flops behind gates, idle power     at least 95%, at most 15% of   99.42%, 2.15%               99.42%, 2.45%
+                                   busy
+Slices after routing               within 5 um of their slots     0.000 um                    0.000 um
+Spare reach                        every cell within about        279.4 um to a free group    146.2 um, 130 free groups
+                                   150 um of a free group
+Utilization                        at most 75% placed             66.7%                       67.3%
+================================== ============================== =========================== ===========================
+
+Release 2.1's early clock is that of release 2.0's record. The power bar
+is release 2.1's 91.578 mW plus about 1% for the twelve macro gates, the
+select copies and a new placement.
+
+Cost in power
+~~~~~~~~~~~~~
+
+The revision's power is measured by group after routing, beside release
+2.0's (``make grade-b-measure-power``, typical corner, the activity of the
+own idle-power check's busy run), so that margin is not bought with power
+unseen (Design review, B5). That measurement counts the standard cells
+6 to 8 mW above the sign-off's power check, which is the goal's. The macro
+gates open with their pair's enable, so the macros are clocked in the same
+cycles as before.
+
+============================== ================== ================== ==================
+Group                          Release 2.0 (mW)   Revision B (mW)    Change (mW)
+============================== ================== ================== ==================
+Registers                      73.112             73.001             -0.111
+Logic                          4.681              4.668              -0.013
+Clock network                  21.829             20.295             -1.534
+Macros                         0.167              0.167              0
+Standard cells                 99.622             97.965             -1.657
+============================== ================== ================== ==================
+
+=============================================== ================ ================
+Change                                          Group            Cost (mW)
+=============================================== ================ ================
+Select copies, 12 flops                         registers        +0.003
+Macro clock gates (0.033) and their buffers     clock network    +0.361
+(0.330, against 0.002 for release 2.0's)
+Output stage without inferred gates, 126 bits   registers        +0.030
+clocked with the stage's gate
+Input stage terms of ``bf_tvalid``              logic            not separable
+New placement and clock tree                    all              about -2.0
+Total, the sign-off's power check               against 92.5 mW  90.078 mW
+=============================================== ================ ================
+
+The macro clock buffers hang above every gate and run every cycle, which
+makes them the costliest change. The new placement's clock tree takes
+1.5 mW less than release 2.0's, more than the changes add.

@@ -526,3 +526,40 @@ The whole sign-off run of the ECO database (runs/eco-2.rst) ran the twelve
 runs again (15.5 s), gave the same coverage, mutant figures and
 survivors, and ran the twelve runs on the synthesized and the routed
 netlists from four start states each (24 of 24 items). All passed.
+
+Revision B (release 2.2)
+------------------------
+
+Release 2.1's testbench and model run unchanged on the revision's RTL:
+``make grade-b-sim`` passes all nineteen simulator runs, and the
+sign-off's bench (twelve runs and the threshold-edge bench) passes on the
+RTL and on the routed netlist. Every run compares whole records, bits
+127:125 included. The revision adds two assertions to its RTL.
+
+================================= ============================================================
+Assertion                         What it holds
+================================= ============================================================
+``a_rotation_copy``               Each select copy equals ``read_rotation[1]`` in every cycle
+                                  (unknown alike before the first pipeline clock).
+``a_macro_clock_gated``           Each macro's clock rises only in cycles that its pair's or
+                                  the store's enable or ``scan_en`` opens.
+================================= ============================================================
+
+The RTL is proved equal to release 2.1's by ``make grade-b-rtl-equivalence``
+(Specification, Revision B, Equivalence), so the copies, the macro gates
+and the new ``bf_tvalid`` terms change no output.
+
+Coverage of lines and branches is 100% with the design's own bench. The
+sign-off's mutant draw catches 27 of 30 over all modules (90%) and 19 of
+20 in control logic (95%), above its bars. Its survivors:
+
+* Survivor 2, a macro gate's test enable stuck at 1, is in the revision's
+  code. The macro is then clocked in idle cycles, which changes no output.
+  ``a_macro_clock_gated`` catches it: a copy of the revision's RTL with
+  bank 0's first macro gate's test enable tied high fails the workload run
+  in the simulator at 9,675 ns. The sign-off reads its mutants from the
+  RTL without assertions, so the draw still counts it as a survivor.
+* Survivors 9 (``u_sequencer.slot[8]``), 14 (a lane's list word into the
+  bank write data) and 91 (``~write`` of a 256x64 macro wrapper, which
+  shows only while the macro is idle) lie in code that the revision does
+  not change, as in release 2.1's runs.
