@@ -1591,7 +1591,7 @@ Releases 1.0 to 2.1 keep their sources, so ``make signoff`` still
 rebuilds each of them to its checksum (route-8, eco-1, grade-4 and eco-2)
 before it builds the revision. The patched RTL is synthesized with the
 grade's settings and constraints, and the output stage's registers get
-no inferred clock gate (Record ready, below). Synthesis gives 54,286
+no inferred clock gate (Record ready, below). Synthesis gives 54,558
 cells, 11,623 flops (11,611 in release 2.1, plus the twelve bits of the
 select copies) and 40 clock gates (49 in release 2.1, less the 21
 inferred gates of the skid buffer, plus the twelve macro gates).
