@@ -35,6 +35,24 @@ bottom_tracker_170,setup_slack_ns,0.111514
 bottom_tracker_170,synth_cells,54475
 bottom_tracker_170,timed_endpoints,49820
 bottom_tracker_170,wire_length_um,4.67353e+06
+bottom_tracker_170b,bench_busy_end_ns,397838
+bottom_tracker_170b,bench_busy_start_ns,208.7
+bottom_tracker_170b,bench_idle_end_ns,422366
+bottom_tracker_170b,bench_idle_start_ns,398846
+bottom_tracker_170b,bench_ping_cycles,33811
+bottom_tracker_170b,cell_area_um2,1.34637e+06
+bottom_tracker_170b,core_area_um2,3.28107e+06
+bottom_tracker_170b,die_area_um2,3.36063e+06
+bottom_tracker_170b,excepted_endpoints,464
+bottom_tracker_170b,exceptions,10
+bottom_tracker_170b,hold_slack_ns,0.136549
+bottom_tracker_170b,max_delays_ns,5.88
+bottom_tracker_170b,period_ns,5.88
+bottom_tracker_170b,power_mw,90.0779
+bottom_tracker_170b,setup_slack_ns,0.144277
+bottom_tracker_170b,synth_cells,54546
+bottom_tracker_170b,timed_endpoints,49871
+bottom_tracker_170b,wire_length_um,4.99008e+06
 bottom_tracker_alarm,bench_busy_end_ns,436359
 bottom_tracker_alarm,bench_busy_start_ns,209.6
 bottom_tracker_alarm,bench_idle_end_ns,463226
