@@ -98,3 +98,16 @@ near their limits before wire inside a reached cell was left out (0.41 um
 from ``net31966``, near a pin). In every run the first attempt set aside
 ``spare_10_5``, whose multiplexer output the held wires shut in.
 
+
+``grade-b-16`` is revision B's layout (``make grade-b`` of 9db3e9a, the
+same database in 9d5f4f0): the flow's stages in ``build/grade_b/route``
+and the closure stage in ``build/grade_b/layout``. Global routing ends
+1 track over, first and after repair; the closure's final timing on the
+flow's extraction reads +0.117 ns of setup and +0.112 ns of hold.
+runs/closure-170b.rst gives its sign-off by class, runs/release-2.2.rst
+its release runs, and runs/grade-b-16.def.sha256 its routed DEF's
+checksum. The trial layouts before it (the incoming column left free,
+held in a placement region, channels of 17 and 21 rows, the column moved
+west) were judged at global route and by the kit-edition classes, and
+their folders were overwritten; the Specification, Revision B, and the
+pending row of the revision's overflow give their figures.
