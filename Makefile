@@ -150,6 +150,9 @@ include eco/ping_number_checks.mk
 # Release 2.2, revision B of the 170 MHz grade
 include grade_b/grade_b.mk
 
+# Release 2.3, revision C of the 170 MHz grade
+include grade_c/grade_c.mk
+
 # Routed slack and global-route overflow against the pending list
 .PHONY: check-route check-floorplan-fault test
 check-route:
