@@ -37,3 +37,95 @@ grade-c-sim: $(GRADE_C_SRC)/patched
 grade-c-synth: $(GRADE_C_SRC)/patched
 	$(MAKE) --no-print-directory synth RTL="$(GRADE_C_RTL)" SYNTH_DIR=$(GRADE_C_SYNTH_DIR) SDC=$(GRADE_SDC) \
 		SYNTH_UNGATED='$(GRADE_B_UNGATED)'
+
+# Layout
+# Revision B's floorplan, stages and closure, with the revision's settings
+# (grade_c/layout.tcl) and its own slice stage (grade_c/slices.tcl), which
+# takes the place of the flow's. The flow's later stages are then made
+# with the slice database held as it is (make -o), so the place stage is
+# removed whenever the slices are placed again.
+GRADE_C_ROUTE_DIR := $(GRADE_C_DIR)/route
+GRADE_C_LAYOUT_DIR := $(GRADE_C_DIR)/layout
+GRADE_C_SETTINGS := grade_c/layout.tcl
+GRADE_C_SLICES := grade_c/slices.tcl grade_c/geometry.tcl
+
+grade_c_layout_vars := LAYOUT_DIR=$(GRADE_C_ROUTE_DIR) LAYOUT_NETLIST=$(GRADE_C_NETLIST) \
+  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_C_SETTINGS)
+grade_c_held_slices := -o $(GRADE_C_ROUTE_DIR)/slices.odb -o $(GRADE_C_ROUTE_DIR)/slices.csv
+
+.PHONY: grade-c-route-stages grade-c-place
+grade-c-route-stages:
+	$(MAKE) --no-print-directory route $(grade_c_layout_vars) $(grade_c_held_slices)
+
+grade-c-place: $(GRADE_C_ROUTE_DIR)/slices.odb
+	$(MAKE) --no-print-directory $(GRADE_C_ROUTE_DIR)/placed.def $(GRADE_C_ROUTE_DIR)/placed.png \
+		$(grade_c_layout_vars) $(grade_c_held_slices)
+
+ifeq ($(filter $(GRADE_C_ROUTE_DIR) $(GRADE_C_LAYOUT_DIR),$(LAYOUT_DIR)),)
+$(GRADE_C_ROUTE_DIR)/pdn.odb: $(GRADE_C_NETLIST) $(GRADE_C_SETTINGS) flow/setup.tcl $(GRADE_SDC)
+	$(MAKE) --no-print-directory $@ $(grade_c_layout_vars)
+
+$(GRADE_C_ROUTE_DIR)/slices.odb $(GRADE_C_ROUTE_DIR)/slices.csv &: $(GRADE_C_SLICES) $(GRADE_C_SETTINGS) \
+		flow/setup.tcl flow/geometry.tcl $(GRADE_C_ROUTE_DIR)/pdn.odb
+	rm -f $(GRADE_C_ROUTE_DIR)/place.odb
+	LAYOUT_DIR=$(GRADE_C_ROUTE_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(GRADE_C_NETLIST) SDC_FILE=$(GRADE_SDC) \
+		OUTLINE_FILE=$(LAYOUT_OUTLINE) LAYOUT_SETTINGS=$(GRADE_C_SETTINGS) taskset -c $(LAYOUT_CPUS) \
+		$(PNR) -no_init -exit -log $(GRADE_C_ROUTE_DIR)/slices.log grade_c/slices.tcl
+endif
+
+# Closure on the routed design, into $(GRADE_C_LAYOUT_DIR), by revision B's
+# stage: the hand-off's extraction, the port budgets' reference registers
+# of each corner on it, and repair at both corners with them
+GRADE_C_EXTRACT_DIR := $(GRADE_C_ROUTE_DIR)/extract
+GRADE_C_EXTRACTED := $(GRADE_C_EXTRACT_DIR)/extracted
+GRADE_C_RECORDS := placed.def placed.v chains.txt slices.csv spares.txt global_route_overflow.txt macro_clock.txt
+GRADE_C_REFERENCES := $(GRADE_C_ROUTE_DIR)/references_slow.tsv $(GRADE_C_ROUTE_DIR)/references_fast.tsv
+grade_c_session = mkdir -p $(2) && LAYOUT_DIR=$(2) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(GRADE_SDC) \
+  ROUTED_ODB=$(GRADE_C_ROUTE_DIR)/final.odb $(3) taskset -c $(LAYOUT_CPUS) \
+  $(PNR) -no_init -exit -log $(2)/$(notdir $(basename $(1))).log $(1) > /dev/null \
+  || { tail -n 20 $(2)/$(notdir $(basename $(1))).log; echo "grade-c: FAIL ($(1))"; exit 1; }
+
+ifeq ($(filter $(GRADE_C_ROUTE_DIR) $(GRADE_C_LAYOUT_DIR),$(LAYOUT_DIR)),)
+$(GRADE_C_EXTRACTED): $(GRADE_C_ROUTE_DIR)/final.def flow/handoff_extract.tcl
+	rm -rf $(GRADE_C_EXTRACT_DIR)
+	$(MAKE) --no-print-directory $(GRADE_C_EXTRACT_DIR)/$(TOP).spef LAYOUT_DIR=$(GRADE_C_ROUTE_DIR) HANDOFF_DIR=$(GRADE_C_EXTRACT_DIR) \
+		-o $(GRADE_C_ROUTE_DIR)/final.def
+	touch $@
+
+$(GRADE_C_ROUTE_DIR)/references_%.tsv: grade_b/references.tcl flow/setup.tcl $(GRADE_C_ROUTE_DIR)/final.odb \
+		$(GRADE_C_EXTRACTED) $(GRADE_SDC)
+	$(call grade_c_session,grade_b/references.tcl,$(GRADE_C_ROUTE_DIR),LAYOUT_SETTINGS= LAYOUT_CORNERS=$* \
+		REFERENCE_SPEF=$(GRADE_C_EXTRACT_DIR)/$(TOP)_$*.spef REFERENCES=$@)
+
+GRADE_C_FINAL := $(addprefix $(GRADE_C_LAYOUT_DIR)/final,.odb .def .v .spef _slack.txt)
+$(GRADE_C_FINAL) &: grade_b/closure.tcl $(layout_common) $(GRADE_C_SETTINGS) $(GRADE_C_ROUTE_DIR)/final.odb \
+		$(GRADE_C_EXTRACTED) $(GRADE_C_REFERENCES) $(GRADE_SDC) $(addprefix $(GRADE_C_LAYOUT_DIR)/,$(GRADE_C_RECORDS))
+	$(call grade_c_session,grade_b/closure.tcl,$(GRADE_C_LAYOUT_DIR),LAYOUT_SETTINGS=$(GRADE_C_SETTINGS) \
+		PORT_REFERENCES="$(GRADE_C_ROUTE_DIR)/references_slow.tsv -max $(GRADE_C_ROUTE_DIR)/references_fast.tsv -min" \
+		CLOSURE_SPEF_SLOW=$(GRADE_C_EXTRACT_DIR)/$(TOP)_slow.spef CLOSURE_SPEF_FAST=$(GRADE_C_EXTRACT_DIR)/$(TOP)_fast.spef)
+	@grep "^final:" $(GRADE_C_LAYOUT_DIR)/closure.log
+
+# Records of the placement and the tree stay those of the routed design
+$(addprefix $(GRADE_C_LAYOUT_DIR)/,$(GRADE_C_RECORDS)): $(GRADE_C_LAYOUT_DIR)/%: $(GRADE_C_ROUTE_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE_C_ROUTE_DIR)/final.odb $(GRADE_C_ROUTE_DIR)/final.def $(addprefix $(GRADE_C_ROUTE_DIR)/,$(GRADE_C_RECORDS)) \
+		$(GRADE_C_ROUTE_DIR)/cts.odb &: $(GRADE_C_ROUTE_DIR)/slices.odb $(GRADE_C_NETLIST) $(GRADE_C_SETTINGS) \
+		flow/setup.tcl $(GRADE_SDC)
+	$(MAKE) --no-print-directory grade-c-route-stages
+endif
+
+.PHONY: grade-c-closure grade-c-layout grade-c-route grade-c
+grade-c-closure: $(GRADE_C_FINAL) $(addprefix $(GRADE_C_LAYOUT_DIR)/,$(GRADE_C_RECORDS))
+
+grade-c-layout: grade-c-closure
+	$(MAKE) --no-print-directory $(GRADE_C_LAYOUT_DIR)/final.gds $(GRADE_C_LAYOUT_DIR)/final.png \
+		$(GRADE_C_LAYOUT_DIR)/placed.png LAYOUT_DIR=$(GRADE_C_LAYOUT_DIR) \
+		$(addprefix -o ,$(GRADE_C_FINAL) $(GRADE_C_LAYOUT_DIR)/placed.def)
+
+grade-c-route: grade-c-synth
+	$(MAKE) --no-print-directory grade-c-closure
+
+grade-c: grade-c-synth
+	$(MAKE) --no-print-directory grade-c-layout
