@@ -129,3 +129,4 @@ grade-c-route: grade-c-synth
 
 grade-c: grade-c-synth
 	$(MAKE) --no-print-directory grade-c-layout
+include grade_c/checks_routed_clock.mk
