@@ -51,6 +51,7 @@ GRADE_C_SLICES := grade_c/slices.tcl grade_c/geometry.tcl
 
 grade_c_layout_vars := LAYOUT_DIR=$(GRADE_C_ROUTE_DIR) LAYOUT_NETLIST=$(GRADE_C_NETLIST) \
   LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_C_SETTINGS)
+grade_c_final_vars := LAYOUT_DIR=$(GRADE_C_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_C_NETLIST) LAYOUT_SDC=$(GRADE_SDC)
 grade_c_held_slices := -o $(GRADE_C_ROUTE_DIR)/slices.odb -o $(GRADE_C_ROUTE_DIR)/slices.csv
 
 .PHONY: grade-c-route-stages grade-c-place
@@ -130,3 +131,4 @@ grade-c-route: grade-c-synth
 grade-c: grade-c-synth
 	$(MAKE) --no-print-directory grade-c-layout
 include grade_c/checks_routed_clock.mk
+include grade_c/checks.mk
