@@ -111,7 +111,8 @@ $(addprefix $(GRADE_C_LAYOUT_DIR)/,$(GRADE_C_RECORDS)): $(GRADE_C_LAYOUT_DIR)/%:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(GRADE_C_ROUTE_DIR)/final.odb $(GRADE_C_ROUTE_DIR)/final.def $(addprefix $(GRADE_C_ROUTE_DIR)/,$(GRADE_C_RECORDS)) \
+$(GRADE_C_ROUTE_DIR)/final.odb $(GRADE_C_ROUTE_DIR)/final.def \
+		$(addprefix $(GRADE_C_ROUTE_DIR)/,$(filter-out slices.csv,$(GRADE_C_RECORDS))) \
 		$(GRADE_C_ROUTE_DIR)/cts.odb &: $(GRADE_C_ROUTE_DIR)/slices.odb $(GRADE_C_NETLIST) $(GRADE_C_SETTINGS) \
 		flow/setup.tcl $(GRADE_SDC)
 	$(MAKE) --no-print-directory grade-c-route-stages
