@@ -34,5 +34,7 @@ CHECK_SIMULATE = $(SIMULATE) --threads $(CHECK_THREADS)
 CHECK_SIMULATE_NETLIST = $(CHECK_SIMULATE) -nospecify +define+FUNCTIONAL
 # Activity (SAIF) of a run into $(1) from $(2) to $(3) in ps, where the run ends
 CHECK_ACTIVITY = --activity $(1) --activity-from $(2) -timeout $(3)
+# Activity (SAIF) of a whole run into $(1), of the scope $(2) (dotted path) or of the whole bench
+RUN_ACTIVITY = --activity $(1)$(if $(2), --activity-scope $(2))
 # Revision B against release 2.1, with its select copies merged
 EQUIVALENCE_REVISION_JOB := tools/equivalence_revision.job
