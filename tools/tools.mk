@@ -38,3 +38,5 @@ CHECK_ACTIVITY = --activity $(1) --activity-from $(2) -timeout $(3)
 RUN_ACTIVITY = --activity $(1)$(if $(2), --activity-scope $(2))
 # Revision B against release 2.1, with its select copies merged
 EQUIVALENCE_REVISION_JOB := tools/equivalence_revision.job
+# Revision C against release 2.2, with the lanes' windows cut
+EQUIVALENCE_REVISION_C_JOB := tools/equivalence_revision_c.job
