@@ -133,3 +133,4 @@ grade-c: grade-c-synth
 	$(MAKE) --no-print-directory grade-c-layout
 include grade_c/checks_routed_clock.mk
 include grade_c/checks.mk
+include grade_c/measure.mk
