@@ -134,3 +134,5 @@ grade-c: grade-c-synth
 include grade_c/checks_routed_clock.mk
 include grade_c/checks.mk
 include grade_c/measure.mk
+
+include grade_c/equivalence.mk
