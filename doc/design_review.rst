@@ -526,3 +526,101 @@ entry, and the revision's synthesis gives the output stage no inferred
 gate (Specification, Revision B, Record ready). The review also counted
 four macros below the window, not five as the grade's closure record
 said, and the record now reads four.
+
+Revision C
+----------
+
+The plan of revision C of the grade, released as 2.3 (Specification,
+Revision C), was reviewed the same way against the requirements and the
+plan, with revision B's plan and review, the lane's RTL, the input stage,
+revision B's closure record, the flow's slice and clock tree scripts and
+the typical Liberty. The review followed a normal ping with stalls and the
+drain, a reset in mid-beam, scan shift followed by function, the first 37
+advances after reset, and the budgets. The taps and the masking of the
+lines were found exact in each of these cases. The last column names the
+test or run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Cell 18 has no mask of its own. In a lane alone, the first advance
+       after reset can carry sample index 36 with a beam length of 37, so
+       ``cell_1`` takes the old window's stale cell 18 in one lane and the
+       line's in the other, both without reset, and the list words differ
+       seven advances later. An invariant of cells equal to entries is
+       also false at reset, and ``advance`` can stay low for any time.
+     - Serious
+     - The two lanes are proved side by side behind one ``stream_input``,
+       with the invariant conditioned on ``fill_count`` for the window
+       cells and on the valid and tested flags for the registers without
+       reset. The proof must close by induction, and a bounded or
+       undecided proof fails.
+     - ``make grade-c-lane-proof``, and ``make
+       grade-c-lane-proof-fault``, which must fail on a line of 14
+       entries. ``make grade-c-rtl-equivalence`` for every other unit
+   * - C2
+     - The first estimate counted clock edges, not energy. A flop's data
+       pin draws power while its clock is held, and each entry still sees
+       every new value, so an entry keeps about a fifth of a shifting
+       cell's energy, and a binary read select switches the selects of
+       every multiplexer at each advance. The draft's saving and bar were
+       not assured, and its baseline came from the idle check's activity,
+       which sums to 98.1 mW.
+     - Serious
+     - A one-hot read select. The lane's power is measured alone with the
+       workload's activity before layout, release 2.2's routed design is
+       broken down by group, and the locked goal is 80.0 mW.
+     - ``make grade-c-measure-lanes`` (29.5 mW less for eight lanes),
+       ``make grade-c-measure-power`` (release 2.2 read as 90.41 mW
+       against the sign-off's 90.078 mW), and the sign-off's power goal
+   * - C3
+     - The flow's slice geometry fixes 37 stages of 16 bits, the slice
+       script stops unless a lane has 592 window registers, and every
+       release's layout reads them. Left as they are, they place a
+       leading entry 403 um from the lagging entry of the same index.
+       Changed, they alter every release's layout.
+     - Serious
+     - The revision has its own geometry, slice script and power script
+       in ``grade_c/``, and ``flow/`` and ``grade_b/`` stay untouched.
+     - The five release checksums in ``make signoff``
+       (``check-release-def``, ``check-alarm-def``, ``check-grade-def``,
+       ``check-ping-number-def``, ``check-grade-b-def``)
+   * - C4
+     - Gates below the lane's gated clock add a gate delay in front of
+       3,840 entries, a third of the core's flops. The port budgets count
+       from the mean clock arrival of all registers, which moves later,
+       and ``rec_tready`` (+0.173 ns with the kit's edition) falls below
+       the bar of +0.100 ns.
+     - Serious
+     - The 15 gates of a lane take the lane gate's tree level, with enable
+       ``advance & line_index[i]``, and the mean arrival is recorded at
+       the tree stage beside release 2.2's.
+     - ``make grade-c-measure-clock`` (the ``clk`` mean 0.026 ns earlier
+       at slow than release 2.2's, at the tree stage), the port classes
+       with the kit's edition (``make grade-c-kit-classes``) and the idle
+       check for the gates' cost between pings
+   * - C5
+     - The draft's cell ceiling was looser than the grade's: it locked
+       118,000 cells, while the grade's locked files hold 112,000.
+     - Serious
+     - The grade's 112,000 stands in the revision's limits. The planned
+       58,500 cells fit well under it.
+     - The sign-off's cell count
+
+The review could not show whether the tree builder balances across a
+second gate level, which would trade C4's port loss for clock power. The
+gates stay at the lane gate's level, so the question no longer arises.
+Its energy figures were estimates from the Liberty tables, and they are
+now measured with the workload's activity (C2). Release 2.2's early macro
+clock on the routed design had not been measured. It is now, and it fails
+by 4 ps at ``u_seabed.g_bank[3]`` (0.562 ns against the window's top of
+0.558 ns, ``make grade-b-check-macro-clock-routed``), which the revision
+answers with its routed correction (Specification, Revision C, Early macro
+clock).

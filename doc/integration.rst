@@ -315,6 +315,49 @@ What changes for the chip:
   38.80 at ``bf_tdata[70]`` (``make grade-b-antenna``, beside release
   2.1's figures).
 
+Release 2.3 (revision C)
+------------------------
+
+Release 2.3 is revision C of the 170 MHz grade (Specification, Revision
+C), a new layout of release 2.2's function in which each lane keeps its
+window as two delay lines, for power. ``make grade-c-handoff`` writes the
+same set of views as release 2.2 from the revision's final design
+(``build/grade_c/layout``) into ``build/grade_c/handoff``, through the
+grade's hand-off rules and with the same checks. As for the releases
+before it, the chip takes one release's views as a whole.
+
+Release 2.3 drops in where release 2.2 sits. ``make grade-c-lef-check``
+compares its LEF abstract with release 2.2's, which must match in size and
+in every pin. The ports, the record format, the registers, the clocks,
+the port budgets and the behaviour at every port after each reset are
+those of release 2.2, and software sees no change (Interface
+specification).
+
+What the chip gains is sustained power. Release 2.2 takes 90.078 mW in
+the sign-off's power check. Measured before the layout, the revision's
+lanes take 29.5 mW less than release 2.2's (``make grade-c-measure-lanes``,
+Specification, Revision C, Cost in power). The sign-off's figure for the
+routed release is recorded in the closure record of revision C
+(runs/closure-170c.rst). The margins with the kit's Liberty edition keep
+release 2.2's bars, at least +0.100 ns of setup at slow and +0.050 ns of
+hold at fast in both modes (``make grade-c-kit-timing``, by class with
+``make grade-c-kit-classes``).
+
+What changes for the chip:
+
+* Masks. Every cell is placed again, so every mask layer changes and none
+  of release 2.2's masks can be reused.
+* Timing models. New models at slow and fast, compared with the block as
+  before.
+* Idle power. The 120 entry clock gates take their clock from above the
+  lanes' gates, so their clock pins run between pings too, and idle power
+  rises a little against release 2.2's. The idle figure is in the closure
+  record.
+* Scan. The chains are stitched again on the new placement, so test
+  patterns must be generated from release 2.3's netlist.
+* Spare cells. 130 free groups are placed afresh, in
+  ``build/grade_c/layout/spares.txt``.
+
 Parasitics
 ----------
 

@@ -17,6 +17,13 @@ LEF abstract, timing budgets, record format, registers and behaviour at
 every port are release 2.1's, and everything said here of release 2.1
 holds for it.
 
+Release 2.3, revision C of the 170 MHz grade, changes how each lane keeps
+its window and nothing on this page either. Its ports, pin shapes and
+order, LEF abstract, timing budgets, protocols, record format and
+registers are release 2.2's. Its records equal release 2.2's bit for bit
+for every input, and each reset does what it does in release 2.2, with
+the same minimum lengths.
+
 Ports
 -----
 

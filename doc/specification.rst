@@ -1924,3 +1924,405 @@ Total, the sign-off's power check               against 92.5 mW  90.078 mW
 The macro clock buffers hang above every gate and run every cycle, which
 makes them the costliest change. The new placement's clock tree takes
 1.5 mW less than release 2.0's, more than the changes add.
+
+Revision C (release 2.3)
+------------------------
+
+Release 2.2 meets every limit with margin and draws 90.078 mW in the
+sign-off's power check of the sustained workload. The sonar rides on
+battery-powered vehicles, so the next work is power. Each lane's window is
+a 37-stage shift register of 16 bits, and all 592 of its flops are
+clocked and shift on every advance, although the lane reads only four of
+its cells. The eight windows hold 4,736 of the 11,623 flops of release
+2.2's synthesis, and they are the largest group in its power (Measured
+power, below). Revision C leaves each sample in one register from the
+advance that writes it to the advance that reads it. It keeps release
+2.2's function, pins, outline, clocks and margins, and is released as
+2.3.
+
+Function and interface
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================== =========================================================
+Item                 Rule
+==================== =========================================================
+Function             Release 2.2's, bit for bit. The model and the testbench
+                     are release 2.1's patched model and testbench,
+                     unchanged.
+Latency, throughput  Unchanged. The vote latency stays 9 cycles and the
+                     throughput case 33,811 clock edges, since the lanes
+                     are proved equal to release 2.2's (Equivalence,
+                     below).
+Pins, outline        Release 2.0's outline (2,116.8 x 1,587.6 um), pin
+                     shapes, layers and order, so the LEF abstract equals
+                     release 2.2's pin for pin.
+Budgets              The locked limits of the 170 MHz grade: clocks,
+                     uncertainty, port budgets and scan modes.
+Spares               Revision B's plan, made afresh on the new placement,
+                     with 130 free groups and every cell within about
+                     150 um of one.
+==================== =========================================================
+
+How the revision is made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``grade_c/rtl.patch``. It changes ``cfar_lane.sv``
+alone and is applied on top of release 2.2's patched sources in a copy
+under ``build/grade_c/src`` (``make grade-c-sources``). Releases 1.0 to
+2.2 keep their sources, the flow's files and their own settings, and
+``make signoff`` still rebuilds each of them to its checksum (route-8,
+eco-1, grade-4, eco-2 and grade-b-16) before it builds the revision. The
+patched RTL is synthesized with revision B's settings, the output stage's
+registers again without inferred gates. Synthesis gives 58,307 cells,
+11,743 flops and 160 clock gates (``make grade-c-synth``), against 54,558
+cells, 11,623 flops and 40 clock gates for release 2.2. The 120 flops
+added are the eight lanes' indexes and the 120 gates added their entry
+gates.
+
+The layout takes revision B's floorplan, settings, stages and closure.
+``grade_c/layout.tcl`` changes only the early macro clock, and the lanes'
+slices have a geometry and slice stage of their own (Early macro clock and
+Slice plan, below). ``make grade-c`` builds the database into
+``build/grade_c/``.
+
+The sign-off level is ``bottom_tracker_170c``. Its locked limits are the
+grade's, with two goals added: setup of at least +0.100 ns at slow in
+``func`` and power of at most 80.0 mW. Its ``[frozen]`` table starts from
+release 2.2's routed DEF and keeps the pins, the pin order and the
+outline.
+
+Measured power
+~~~~~~~~~~~~~~
+
+The change was sized from measurements made before its layout.
+``make grade-c-measure-power`` breaks a layout stage's power down by group
+at the typical corner, with the typical Liberty that the sign-off reads.
+Its activity comes from a gate-level simulation of that stage's own
+netlist over the whole workload run, from 0 to 422.56 us (reset, both
+pings and the idle tail), which is how the sign-off's power step averages
+its figure, and every pin is annotated. On release 2.2's routed design it
+reads 90.41 mW, 0.36% above the sign-off's 90.078 mW. By group, in mW
+(``build/grade_c/measure/summary.txt``):
+
+=========================================== ======== ========= ======= ======
+Group                                       Internal Switching Leakage Total
+=========================================== ======== ========= ======= ======
+Lane window cells                           40.435   1.737     0.0033  42.175
+Lanes' other registers                      22.016   0.767     0.0023  22.785
+Lane logic                                  1.229    2.119     0.0031  3.350
+Clock below the lane gates, gates included  3.590    11.803    0.0004  15.393
+Vote side                                   0.956    0.615     0.0053  1.576
+Macros with their gates                     0.183    0.001     0.0020  0.186
+The rest (upper clock tree 1.862)           3.341    1.598     0.0024  4.941
+Design                                                                 90.406
+=========================================== ======== ========= ======= ======
+
+Of the window cells' internal power, 30.154 mW is at their clock pins,
+6.348 mW at their data pins and 3.932 mW at their scan data pins. The
+lanes' other registers are the lane pipeline's, which every advance
+needs. No other group of registers is clocked without a need, so the
+change stays in the lanes' windows.
+
+The project's earlier breakdown (Revision B, Cost in power) could not
+size the change. It took the activity of the idle check's busy window
+with ideal clocks and came to 98.1 mW in all, not the sign-off's 90.1 mW.
+About 5.3 mW of the difference comes from the busy window, about 1 mW
+from the ideal clocks and the rest from the Liberty edition. It also
+counts every register in one group, so it could not tell the windows'
+share.
+
+``make grade-c-measure-lanes`` synthesizes release 2.2's lane and the
+revision's alone with the grade's script and options and times them at
+slow. It powers each with lane 0's activity from a workload run in which
+every lane is that netlist, with the flops swapped for scan flops as in
+the layout. The clock tree below the lane gate is estimated from release
+2.2's routed energy per clock pin transition. Per lane:
+
+============================================== =========== ==========
+Figure                                         Release 2.2 Revision C
+============================================== =========== ==========
+Cells                                          3,379       3,881
+Flops                                          1,005       1,020
+Clock gates                                    37          52
+Setup at slow, synthesis estimate (ns)         +0.094      +0.059
+Window or line registers (mW)                  5.241       2.070
+Index registers (mW)                           0           0.121
+Other registers (mW)                           2.042       2.039
+Clock gates (mW)                               0.282       0.389
+Logic (mW)                                     0.302       0.375
+Lane (mW)                                      7.866       4.992
+Clock tree below the lane gate, estimate (mW)  1.467       0.649
+Lane with its tree (mW)                        9.333       5.642
+============================================== =========== ==========
+
+``make grade-c-measure-fault`` drops one record from the activity and
+shows that both measurements stop.
+
+The window as two delay lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane reads its window at four cells: cell 15 leaves the leading sum,
+cell 18 is the cell under test, cell 20 enters the lagging sum and cell 36
+leaves it (Window and sums). The window is split at those cells:
+
+========= ================================================ =========
+Cells     Kept as                                          Registers
+========= ================================================ =========
+0 to 15   Leading line, 15 entries ``lead_line[0]`` to     256
+          ``lead_line[14]`` and the output register
+          ``lead_out``, which is cell 15
+16 to 20  Five shifting cells, ``middle[16]`` to           80
+          ``middle[20]``
+21 to 36  Lagging line, 15 entries ``lag_line[0]`` to      256
+          ``lag_line[14]`` and the output register
+          ``lag_out``, which is cell 36
+========= ================================================ =========
+
+At each advance the entry at the index is read into its line's output
+register, and the same entry takes the new value: the sample in the
+leading line, ``middle[20]`` in the lagging line. The index then steps to
+the next entry. An entry is written once in 15 advances and read 15
+advances later into the output register, which therefore holds exactly the
+value of release 2.2's cell 15 (or cell 36). The sums read ``lead_out``,
+``middle[20]`` and ``lag_out``, and ``cell_1`` takes ``middle[18]``, so
+the adders start from a register as before, with no multiplexer in front
+of them.
+
+For example, let s1, s2 and so on be the samples of the advances after a
+reset, which leaves the index at entry 0. Advance 1 moves entry 0's old
+content into ``lead_out`` and writes s1 into entry 0. Advance 2 does the
+same with entry 1 and s2, and advance 15 writes s15 into entry 14, after
+which the index is back at entry 0. Advance 16 reads s1 from entry 0 into
+``lead_out`` and writes s16 there. ``lead_out`` then holds s1, as release
+2.2's cell 15 does after 16 advances, and from then on the two agree after
+every advance. Before advance 16 ``lead_out`` holds values from before
+the reset, as cell 15 does in release 2.2, though not the same ones. In
+those advances ``fill_count`` is below 16, and both releases leave cell 15
+out of the leading sum. Cells 20 and 36 agree in the same way from
+``fill_count`` 21 and 37 on. The window keeps no reset, and ``fill_count``
+and the masking of cells 15, 20 and 36 are unchanged, so they mask exactly
+the advances that they masked before.
+
+Index and read select
+^^^^^^^^^^^^^^^^^^^^^
+
+The index ``line_index`` is one-hot, 15 bits wide, reset to entry 0 by
+``rst_n`` and rotated by one place at each advance on the lane's gated
+clock. Both lines read through an AND-OR select: each entry is ANDed with
+its index bit and the 15 products are ORed. Only two select lines switch
+at an advance, the bit that falls and the bit that rises, where a binary
+index would switch select inputs of every multiplexer. A state with no bit
+or several bits set can come only from scan shift, and the next reset
+returns it to entry 0. The masking by ``fill_count`` covers the advances
+after that reset. The assertion ``a_line_index_one_hot`` checks at every
+``clk`` edge outside reset and scan shift that exactly one bit is set.
+
+The register ``index_state`` holds the index with bit 0 inverted
+(``line_index`` is ``index_state`` with bit 0 flipped), so that it resets
+to all zeros. A two-state simulation, such as the sign-off's bench,
+applies an asynchronous reset only at an edge of it. With a reset held
+from time zero, the lane gate keeps the lane clock stopped through the
+reset, so a reset value of 1 would never be loaded and the index would
+start empty. A register that resets to zero starts right without that
+edge. A first version clocked the index on ``clk`` with ``advance`` as its
+enable instead. On the layout of that version (commit c49a7ef) the placer
+put the vote window's tolerance registers west of the peak-list column,
+with setup at -0.36 ns and 90 tracks of global-route overflow, so it was
+dropped.
+
+Entry clock gates
+^^^^^^^^^^^^^^^^^
+
+The two lines share the index and 15 clock gates, ``g_entry[i].u_gate``,
+one for each index, each through the clock gate wrapper
+(``sg13g2_slgcp_1``). Gate i has the enable ``advance & line_index[i]``
+and ``scan_en`` on its test enable, and clocks entry i of both lines. Its
+clock input is ``clk``, the net that feeds the lane's own gate
+``u_lane_gate``, so the entry gates sit at the lane gate's level of the
+tree and the entries' clock arrives with the lane's other registers. A
+second gate level below the lane gate would put the 3,840 entries a gate
+delay later than the other registers and move the mean clock arrival that
+the port budgets count from (Design review, C4). The output registers,
+the shifting cells and the index stay on the lane's gated clock.
+
+At an advance 144 window flops of a lane are clocked, where 592 were: two
+entries, the two output registers and the five shifting cells, each of
+16 bits. The entry gates' clock pins run between pings as well, at a
+small cost that the idle check measures.
+
+``make grade-c-measure-clock`` gives the mean clock arrival of the core's
+``clk`` registers beside release 2.2's, on the layout of commit 81d672d,
+in ns:
+
+======================================== ====== =========== ========== ======
+Stage                                    Corner Release 2.2 Revision C Change
+======================================== ====== =========== ========== ======
+Clock tree, placement's parasitics       slow   2.1840      2.1581     -0.026
+Clock tree, placement's parasitics       fast   1.0683      1.0520     -0.016
+Routed, the hand-off's parasitics        slow   2.1499      2.1119     -0.038
+Routed, the hand-off's parasitics        fast   0.9451      0.9076     -0.038
+======================================== ====== =========== ========== ======
+
+The entries arrive with the lanes' mean, at most 0.011 ns later at slow,
+and the mean moves earlier, not later.
+
+Slice plan
+~~~~~~~~~~
+
+The flow's slice geometry and slice script place 37 stages of 16 bits,
+stop on any other count and are read by every release. The revision
+therefore has a geometry and slice script of its own
+(``grade_c/geometry.tcl``, ``grade_c/slices.tcl``), and ``flow/`` and
+``grade_b/`` stay as they are (Design review, C3). Each lane's slice
+keeps release 2.2's 37 slots of 16 rows and its origin. Bit b of every
+slot sits in row b, so the stream pins still face the bits that they
+write.
+
+=========================================== ==================================
+Place                                       Cell
+=========================================== ==================================
+Slot 2i, for i = 0 to 14                    ``lead_line[i]``
+Slot 2i + 1, for i = 0 to 14                ``lag_line[i]``
+Slot 30                                     ``lead_out``
+Slots 31 to 35                              ``middle[16]`` to ``middle[20]``
+Slot 36                                     ``lag_out``
+Row below bit 0, under slots 2i and 2i + 1  Entry gate i, centred
+=========================================== ==================================
+
+The two entries of one index thus sit side by side above their gate, and
+the output registers and cells 16 to 20 lie next to the sums. The slice
+stage stops unless every lane has 592 line registers and 15 entry gates.
+The vote window's slices are release 2.2's.
+
+Equivalence
+~~~~~~~~~~~
+
+``make grade-c-rtl-equivalence`` proves the revision's RTL equal to
+release 2.2's. As for revision B, each RTL is compared with its
+synthesized netlist, and every unit but the lanes is proved register by
+register.
+
+The lanes' windows have no register partners, so the lanes are proved by
+a sequential proof (``make grade-c-lane-proof``). Release 2.2's lane and
+the revision's run side by side behind one ``stream_input`` with the same
+inputs, and their outputs must be equal in every cycle. A lane proved
+alone would fail at the cell under test. Cell 18 has no mask of its own,
+and in a lane alone the first advance after reset
+could carry sample index 36 with a beam length of 37. ``cell_1`` would
+then take release 2.2's stale cell 18 in one lane and the line's stale
+value in the other, and the list words would differ seven advances later.
+The input stage restarts the sample count at reset, so behind it no cell
+is tested before the window holds samples from after the reset (Design
+review, C1).
+
+The invariant relates each of release 2.2's window cells to its line
+entry, output register or shifting cell once ``fill_count`` has passed
+that cell, and holds the index one-hot. The registers without a reset
+(``cell_1`` to ``cell_3``, the best sample and range, and the peak
+sample) are related only where their valid and tested flags are set.
+Since ``advance`` can stay low for any number of cycles, the proof must
+close by induction. A bounded or undecided proof fails and never counts
+as a pass. ``make grade-c-lane-proof-fault`` gives the revision's lane a
+line of 14 entries and must see the proof fail. The results are in the
+Verification specification, Revision C, Lane equivalence.
+
+``make grade-c-equivalence`` compares the closure's netlist with the
+synthesized netlist as for revision B. Release 2.1's nineteen simulator
+runs pass on the revision's sources (``make grade-c-sim``).
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+Revision B puts each macro's clock pin 0.45 ns (the seabed macros
+0.50 ns) ahead of its pair's registers at the clock tree stage, inside
+release 2.0's window of 0.295 to 0.558 ns (Release 2.0, Early macro
+clock). The tree stage times that amount on the placement's parasitics.
+On release 2.2's routed design with the hand-off's parasitics,
+``u_seabed.g_bank[3]`` arrives 0.562 ns early at slow, over the window,
+against 0.545 ns at the tree stage, and the other eleven lie inside
+(``make grade-b-check-macro-clock-routed``). On the revision's routed
+design the seabed macros came out earlier still. The revision therefore
+changes two things.
+
+* The seabed macros aim at 0.42 ns at the tree stage. The peak-list
+  macros keep 0.45 ns.
+* The closure corrects each macro on the routed design. Once it has
+  loaded the hand-off's parasitics and opened its routes for change, each
+  macro whose early clock at slow lies outside 0.45 to 0.53 ns gets the
+  size of its clock buffer (``sg13g2_buf_2`` to ``_16``), alone or with a
+  small buffer (``sg13g2_buf_1``, ``_2`` or ``_4``) in front of its gate,
+  that brings it nearest 0.49 ns. Only choices that keep it 15 ps inside
+  the window, at 0.310 to 0.543 ns, are taken. A new size keeps the
+  wires, so the loaded parasitics still hold for the rest of the net, and
+  the closure's repair routes what changed.
+
+``make grade-c-check-macro-clock`` checks the tree stage and ``make
+grade-c-check-macro-clock-routed`` the final design at slow with the
+hand-off's parasitics, both against release 2.0's window. Their figures
+are in the closure record of revision C (runs/closure-170c.rst).
+
+Targets
+~~~~~~~
+
+Every limit of the 170 MHz grade and every target of revision B still
+holds. On top of those the revision has these targets. Release 2.2's
+figures are those of Revision B, Targets, apart from the mean clock
+arrival (``make grade-c-measure-clock``) and the routed early clock
+(``make grade-b-check-macro-clock-routed``). The revision's figures are
+in the closure record of revision C (runs/closure-170c.rst).
+
+========================================================== ================================ ==============================
+Target                                                     Bar                              Release 2.2
+========================================================== ================================ ==============================
+Power, sustained workload, typical corner                  at most 80.0 mW (locked goal)    90.078 mW
+Setup at slow, ``func``, sign-off's edition                at least +0.100 ns (locked goal) +0.144 ns
+Setup at slow, both modes, kit's edition, every path class at least +0.100 ns               +0.1081 ns
+Hold at fast, both modes, kit's edition                    at least +0.050 ns               +0.1134 ns
+Mean clock arrival of the core's ``clk`` registers         recorded at the tree stage       2.184 ns at slow, 1.068 ns at
+                                                           beside release 2.2's at each     fast
+                                                           corner, the port classes
+                                                           keeping their bars
+Early clock of each macro                                  inside 0.295 to 0.558 ns at the  0.413 to 0.549 ns at the tree
+                                                           tree stage, and on the routed    stage, 0.562 ns routed at
+                                                           design with the hand-off's       ``u_seabed.g_bank[3]``
+                                                           parasitics
+Global-route overflow after repair                         none                             1 track, listed
+Router DRC markers, DRC, LVS, antennas                     none                             none
+Block-side antenna ratio of each input                     at most 50                       38.80
+Scan chains                                                16, none over 1,000, shift test  766 on ``clk``
+                                                           passing
+Flops behind gates, idle power                             at least 95%, at most 15% of     99.42%, 2.45%
+                                                           busy
+Slices after routing                                       within 5 um of their slots       0.000 um
+Utilization                                                at most 75% placed               67.3%
+Cells                                                      at most 112,000 (the grade's     54,546
+                                                           ceiling), planned about 58,500
+========================================================== ================================ ==============================
+
+Cost in power
+~~~~~~~~~~~~~
+
+Each part of the change is costed from the lane measurement (Measured
+power, above), as the difference per lane times eight lanes:
+
+============================================ ========================= ================
+Part                                         Group                     Eight lanes (mW)
+============================================ ========================= ================
+Lines in place of 32 shifting cells          window or line registers  -25.37
+Clock tree below the lane gates, estimate    clock network             -6.54
+One-hot index, 120 flops                     index registers           +0.96
+Entry clock gates, 120                       clock gates               +0.86
+Read select and gate enables                 logic                     +0.58
+Other registers of the lanes                 registers                 -0.02
+Total                                                                  -29.53
+============================================ ========================= ================
+
+The lines' figure holds a cost too. An entry's clock is held, but its data
+pin still sees every new value, and the entries' data pins take 1.36 mW
+over the eight lanes (Design review, C2). The entry gates' clock pins draw
+0.28 mW, and up to 2.3 mW counted with the upper tree that drives them.
+
+From these figures the sustained workload would take about 61 mW (90.1
+less 29.5 mW) before the layout's own effects, against the locked goal of
+80.0 mW. The sign-off's figure for the routed revision is in the closure
+record of revision C (runs/closure-170c.rst).

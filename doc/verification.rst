@@ -563,3 +563,84 @@ sign-off's mutant draw catches 27 of 30 over all modules (90%) and 19 of
   bank write data) and 91 (``~write`` of a 256x64 macro wrapper, which
   shows only while the macro is idle) lie in code that the revision does
   not change, as in release 2.1's runs.
+
+Revision C (release 2.3)
+------------------------
+
+Release 2.1's testbench and model run unchanged on the revision's RTL.
+``make grade-c-sim`` passes all nineteen simulator runs. The revision adds
+one assertion to its RTL.
+
+========================== ============================================================
+Assertion                  What it holds
+========================== ============================================================
+``a_line_index_one_hot``   Exactly one bit of a lane's ``line_index`` is set at every
+                           ``clk`` edge outside reset and scan shift, so that exactly
+                           one entry of each line is read and written at an advance.
+========================== ============================================================
+
+The sign-off's RTL steps ran on commit 81d672d (``signoff run
+signoff/bottom_tracker_170c.toml --only
+lock,design,bench,coverage,mutants``):
+
+============ ================ ===============================================
+Step         Result           Figures
+============ ================ ===============================================
+lock         3 of 3
+design       14 of 14
+bench        16 of 16         twelve runs, ping of 33,811 cycles
+coverage     pass             654 of 654 lines, 230 of 230 branches
+mutants      pass             27 of 30 caught over all modules (90%, bar 85%),
+                              19 of 20 in control logic (95%, bar 70%)
+============ ================ ===============================================
+
+The survivors are those of release 2.2, and none lies in changed code:
+
+* Survivor 3, a macro gate's test enable stuck at 1 (``clock_gate.sv``,
+  line 8). The macro is then clocked in idle cycles, which changes no
+  output (Revision B, above).
+* Survivors 9 (``u_sequencer.slot[8]``), 14 (``list_word[38]`` in the peak
+  writer) and 91 (``~write`` of a 256x64 macro wrapper).
+
+Two mutants of the draw lie in the lines, a read select bit of
+``lead_line`` stuck and a read address bit of ``lag_line`` inverted, and
+both were killed. None was drawn in the index or the entry gates. The
+mutant step's reader takes each line as a memory, and so it no longer
+tries the survivors for equivalence, as it did for release 2.2. A second
+draw (``--seed 2``) still stops before any mutant, as in release 2.2
+(Second draw of mutants, above).
+
+The early run on the synthesized netlist (``signoff run --early``) passes
+lock, constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21), with
+26,933 timed endpoints.
+
+Early macro clock on the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``checks/macro_clock_routed.tcl`` measures each macro's early clock as the
+tree stage does, on the final database with the hand-off's parasitics,
+one corner a session, and fails on a macro outside 0.295 to 0.558 ns at
+slow. Release 2.2 fails it (``make grade-b-check-macro-clock-routed``).
+``u_seabed.g_bank[3]`` arrives 0.562 ns early at slow, against 0.545 ns
+at the tree stage, while the other eleven lie inside.
+``make grade-b-check-macro-clock-routed-fault`` loads one macro's clock
+net with 0.05 pF in a copy of the slow parasitics, and the check names
+that macro. ``make grade-c-check-macro-clock-routed`` runs the check on
+the revision's final design, and its figures are in the closure record of
+revision C (runs/closure-170c.rst).
+
+Lane equivalence
+~~~~~~~~~~~~~~~~
+
+Release 2.2's lane and the revision's are proved equal as the
+Specification, Revision C, Equivalence gives. Both lanes stand side by
+side behind one ``stream_input`` and take the same inputs, and their
+outputs are compared in every cycle. The invariant relates each window
+cell of release 2.2 to the revision's line entry, output register or
+shifting cell once ``fill_count`` has passed that cell, holds the index
+one-hot, and relates the registers without a reset only where their valid
+and tested flags are set. The proof passes only when it closes by
+induction (``make grade-c-lane-proof``). ``make
+grade-c-lane-proof-fault`` shortens the revision's lines to 14 entries,
+and the proof must fail on it. Every other unit is proved register by
+register with ``make grade-c-rtl-equivalence``.
