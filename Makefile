@@ -190,8 +190,11 @@ test:
 # equal release 2.0's byte for byte. Its sign-off also runs alone.
 # signoff-grade-b: revision B of the grade, a new layout that keeps release
 # 2.1's pins and function. It needs release 2.1's build for its RTL proof,
-# abstract, antenna figures and frozen pins, so it comes last, and its
-# sign-off runs alone too.
+# abstract, antenna figures and frozen pins, and its sign-off runs alone
+# too. Its routed DEF must equal release 2.2's.
+# signoff-grade-c: revision C, a new layout that keeps release 2.2's pins
+# and function. It needs release 2.2's build for its RTL proofs, abstract
+# and antenna figures, so it comes last, and its sign-off runs alone.
 # Each run must end in SIGNOFF PASS, since the command exits 0 on OPEN too.
 RELEASE_SIGNOFF_CPUS ?= 8-14
 RELEASE_SIGNOFF_JOBS ?= 7
@@ -206,6 +209,7 @@ RELEASE_DEF ?= $(LAYOUT_DIR)/final.def
 ALARM_RELEASE_DEF ?= $(ALARM_DIR)/final.def
 GRADE_RELEASE_DEF ?= $(GRADE_LAYOUT_DIR)/final.def
 PING_RELEASE_DEF ?= $(PING_DIR)/final.def
+GRADE_B_RELEASE_DEF ?= $(GRADE_B_LAYOUT_DIR)/final.def
 
 # $(1) is the DEF and $(2) the file with its checksum
 define check_def
@@ -217,7 +221,7 @@ define check_def
 	echo "$@: PASS ($(1) equals the DEF of $(2), sha256 $$actual)"
 endef
 
-.PHONY: check-release-def check-alarm-def check-grade-def check-ping-number-def
+.PHONY: check-release-def check-alarm-def check-grade-def check-ping-number-def check-grade-b-def
 check-release-def:
 	$(call check_def,$(RELEASE_DEF),runs/route-8.def.sha256)
 
@@ -230,14 +234,18 @@ check-grade-def:
 check-ping-number-def:
 	$(call check_def,$(PING_RELEASE_DEF),runs/eco-2.def.sha256)
 
+check-grade-b-def:
+	$(call check_def,$(GRADE_B_RELEASE_DEF),runs/grade-b-16.def.sha256)
+
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
-.PHONY: signoff signoff-releases signoff-grade signoff-ping-number signoff-grade-b
+.PHONY: signoff signoff-releases signoff-grade signoff-ping-number signoff-grade-b signoff-grade-c
 signoff:
 	$(MAKE) signoff-releases
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-ping-number
 	$(MAKE) signoff-grade-b
+	$(MAKE) signoff-grade-c
 
 signoff-releases:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/checks $(HANDOFF_DIR) $(ALARM_DIR) $(SIGNOFF_LOGS)
@@ -307,6 +315,7 @@ signoff-grade-b:
 	rm -rf $(GRADE_B_SYNTH_DIR) $(GRADE_B_ROUTE_DIR) $(GRADE_B_LAYOUT_DIR) $(GRADE_B_CHECK_DIR) $(GRADE_B_HANDOFF_DIR) \
 		$(GRADE_B_DIR)/equivalence $(GRADE_B_DIR)/rtl_equivalence $(SIGNOFF_LOGS)/$(TOP)_170b.log
 	$(MAKE) grade-b
+	$(MAKE) check-grade-b-def
 	$(MAKE) grade-b-check-route
 	$(MAKE) grade-b-equivalence
 	$(MAKE) grade-b-rtl-equivalence
@@ -321,3 +330,26 @@ signoff-grade-b:
 	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_170b.log)
 	$(MAKE) grade-b-handoff-spef-check
 	$(MAKE) grade-b-antenna
+
+GRADE_C_SIGNOFF_CPUS ?= 0-13
+GRADE_C_SIGNOFF_JOBS ?= 12
+signoff-grade-c:
+	$(MAKE) check-grade-b-def
+	rm -rf $(GRADE_C_SYNTH_DIR) $(GRADE_C_ROUTE_DIR) $(GRADE_C_LAYOUT_DIR) $(GRADE_C_CHECK_DIR) $(GRADE_C_HANDOFF_DIR) \
+		$(GRADE_C_DIR)/equivalence $(GRADE_C_DIR)/rtl_equivalence $(GRADE_C_DIR)/lane_proof $(SIGNOFF_LOGS)/$(TOP)_170c.log
+	$(MAKE) grade-c
+	$(MAKE) grade-c-check-route
+	$(MAKE) grade-c-equivalence
+	$(MAKE) grade-c-rtl-equivalence
+	$(MAKE) grade-c-lane-proof-fault
+	$(MAKE) grade-c-checks
+	$(MAKE) grade-c-check-macro-clock
+	$(MAKE) grade-c-handoff
+	$(MAKE) grade-c-check-macro-clock-routed
+	$(MAKE) grade-c-kit-timing
+	@mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(GRADE_C_SIGNOFF_CPUS) signoff run signoff/$(TOP)_170c.toml -j $(GRADE_C_SIGNOFF_JOBS) \
+		2>&1 | tee $(SIGNOFF_LOGS)/$(TOP)_170c.log
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/$(TOP)_170c.log)
+	$(MAKE) grade-c-handoff-spef-check
+	$(MAKE) grade-c-antenna

@@ -133,3 +133,10 @@ grade-c-kit-classes:
 grade-c-check-macro-clock:
 	@$(MAKE) --no-print-directory grade-b-check-macro-clock MACRO_CLOCK_ODB=$(GRADE_C_ROUTE_DIR)/cts.odb \
 		MACRO_CLOCK_DIR=$(GRADE_C_CHECK_DIR)
+
+# The same fault planted in the revision's tree-stage database, for the
+# sign-off's fault step, which works on a copy of the build
+.PHONY: grade-c-plant-macro-clock-fault
+grade-c-plant-macro-clock-fault:
+	@$(MAKE) --no-print-directory grade-b-plant-macro-clock-fault MACRO_CLOCK_ODB=$(GRADE_C_ROUTE_DIR)/cts.odb \
+		MACRO_CLOCK_DIR=$(GRADE_C_CHECK_DIR)

@@ -133,6 +133,16 @@ grade-c: grade-c-synth
 	$(MAKE) --no-print-directory grade-c-layout
 include grade_c/checks_routed_clock.mk
 include grade_c/checks.mk
-include grade_c/measure.mk
+
+# Equivalence of the revision's RTL with its netlist, and of that with the
+# closure's netlist (GRADE_C_EQ_NETLIST), as for revision B
+GRADE_C_EQ_NETLIST ?= $(GRADE_C_LAYOUT_DIR)/final.v
+.PHONY: grade-c-equivalence
+grade-c-equivalence: $(GRADE_C_SRC)/patched
+	$(MAKE) --no-print-directory equivalence RTL="$(GRADE_C_RTL)" SYNTH_DIR=$(GRADE_C_SYNTH_DIR) SDC=$(GRADE_SDC) \
+		SYNTH_UNGATED='$(GRADE_B_UNGATED)' NETLIST=$(GRADE_C_EQ_NETLIST) EQ_DIR=$(GRADE_C_DIR)/equivalence \
+		EQUIVALENCE_LAYOUT_JOB=$(EQUIVALENCE_SPARE_JOB)
 
 include grade_c/equivalence.mk
+include grade_c/measure_clock.mk
+include grade_c/measure.mk
