@@ -194,7 +194,8 @@ test:
 # too. Its routed DEF must equal release 2.2's.
 # signoff-grade-c: revision C, a new layout that keeps release 2.2's pins
 # and function. It needs release 2.2's build for its RTL proofs, abstract
-# and antenna figures, so it comes last, and its sign-off runs alone.
+# and antenna figures, so it comes last, and its sign-off runs alone. Its
+# routed DEF must equal that of the layout that signed off (grade-c-6).
 # Each run must end in SIGNOFF PASS, since the command exits 0 on OPEN too.
 RELEASE_SIGNOFF_CPUS ?= 8-14
 RELEASE_SIGNOFF_JOBS ?= 7
@@ -210,6 +211,7 @@ ALARM_RELEASE_DEF ?= $(ALARM_DIR)/final.def
 GRADE_RELEASE_DEF ?= $(GRADE_LAYOUT_DIR)/final.def
 PING_RELEASE_DEF ?= $(PING_DIR)/final.def
 GRADE_B_RELEASE_DEF ?= $(GRADE_B_LAYOUT_DIR)/final.def
+GRADE_C_RELEASE_DEF ?= $(GRADE_C_LAYOUT_DIR)/final.def
 
 # $(1) is the DEF and $(2) the file with its checksum
 define check_def
@@ -221,7 +223,7 @@ define check_def
 	echo "$@: PASS ($(1) equals the DEF of $(2), sha256 $$actual)"
 endef
 
-.PHONY: check-release-def check-alarm-def check-grade-def check-ping-number-def check-grade-b-def
+.PHONY: check-release-def check-alarm-def check-grade-def check-ping-number-def check-grade-b-def check-grade-c-def
 check-release-def:
 	$(call check_def,$(RELEASE_DEF),runs/route-8.def.sha256)
 
@@ -236,6 +238,9 @@ check-ping-number-def:
 
 check-grade-b-def:
 	$(call check_def,$(GRADE_B_RELEASE_DEF),runs/grade-b-16.def.sha256)
+
+check-grade-c-def:
+	$(call check_def,$(GRADE_C_RELEASE_DEF),runs/grade-c-6.def.sha256)
 
 signoff_passed = tail -n 1 $(1) | grep -q "^SIGNOFF PASS" || { echo "signoff: FAIL ($(1) does not end in SIGNOFF PASS)"; exit 1; }
 
@@ -338,6 +343,7 @@ signoff-grade-c:
 	rm -rf $(GRADE_C_SYNTH_DIR) $(GRADE_C_ROUTE_DIR) $(GRADE_C_LAYOUT_DIR) $(GRADE_C_CHECK_DIR) $(GRADE_C_HANDOFF_DIR) \
 		$(GRADE_C_DIR)/equivalence $(GRADE_C_DIR)/rtl_equivalence $(GRADE_C_DIR)/lane_proof $(SIGNOFF_LOGS)/$(TOP)_170c.log
 	$(MAKE) grade-c
+	$(MAKE) check-grade-c-def
 	$(MAKE) grade-c-check-route
 	$(MAKE) grade-c-equivalence
 	$(MAKE) grade-c-rtl-equivalence

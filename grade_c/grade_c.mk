@@ -146,3 +146,10 @@ grade-c-equivalence: $(GRADE_C_SRC)/patched
 include grade_c/equivalence.mk
 include grade_c/measure_clock.mk
 include grade_c/measure.mk
+
+# The README's picture of the revision (doc/images/revision_c.png), made
+# from the routed DEF and committed
+.PHONY: grade-c-picture
+grade-c-picture: $(GRADE_C_LAYOUT_DIR)/final.def grade_c/picture.tcl
+	PICTURE_DEF=$(GRADE_C_LAYOUT_DIR)/final.def PICTURE_PNG=doc/images/revision_c.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit -log $(GRADE_C_LAYOUT_DIR)/picture_readme.log grade_c/picture.tcl

@@ -29,12 +29,14 @@ proc place_in_slot {inst x y} {
 
 # Line registers and entry gates by name
 # Names are read without the escapes of flattened paths, so that
-# g_lane[3].u_lane.lead_line[12][5] and g_lane_3_.u_lane.lead_line_reg_12__5_ match alike.
+# g_lane[3].u_lane.middle[18][5] and g_lane_3_.u_lane.middle_reg_18__5_ match
+# alike. The lines are packed, so entry e's bit b of a line is bit 16e + b.
 set lane_registers [dict create]
 set entry_gates [dict create]
 set vote_registers [dict create]
 set gate_pattern {^g_lane[^0-9]*([0-9]+)[^a-z0-9]+u_lane[^a-z0-9]+g_entry[^0-9]*([0-9]+)}
 set line_pattern {^g_lane[^0-9]*([0-9]+)[^a-z0-9]+u_lane[^a-z0-9]+(lead_line|lag_line|middle)(?:_reg)?[^0-9]*([0-9]+)[^0-9]+([0-9]+)}
+set packed_pattern {^g_lane[^0-9]*([0-9]+)[^a-z0-9]+u_lane[^a-z0-9]+(lead_line|lag_line)(?:_reg)?[^0-9]*([0-9]+)[^0-9]*$}
 set output_pattern {^g_lane[^0-9]*([0-9]+)[^a-z0-9]+u_lane[^a-z0-9]+(lead_out|lag_out)(?:_reg)?[^0-9]*([0-9]+)}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -48,6 +50,8 @@ foreach inst [$block getInsts] {
   }
   if {[regexp $line_pattern $name -> lane kind index bit]} {
     dict set lane_registers $lane [line_slot $kind $index],$bit $inst
+  } elseif {[regexp $packed_pattern $name -> lane kind position]} {
+    dict set lane_registers $lane [line_slot $kind [expr {$position / $slice_bits}]],[expr {$position % $slice_bits}] $inst
   } elseif {[regexp $output_pattern $name -> lane kind bit]} {
     dict set lane_registers $lane [line_slot $kind 0],$bit $inst
   } elseif {[regexp {u_window[^a-z0-9]+window(?:_reg)?((?:[^0-9]+[0-9]+)+)} $name -> indices]} {

@@ -113,6 +113,10 @@ step ping-number-early signoff run signoff/bottom_tracker_ping_number.toml --ear
   --out build/signoff/ping_number_early
 step ping-number-equivalence make ping-number-equivalence
 
+# Revision C's lane proof, on the cores that ECO 2's sources had
+step grade-c-sources make grade-c-sources
+begin grade-c-lane-proof make grade-c-lane-proof PROOF_CPUS=8-10
+
 # Revision B: a new layout through detailed routing, the slack gate,
 # constraints and taps, equivalence with its RTL, and its RTL's with
 # release 2.1's. Its sources are collected last, since the layout does
@@ -124,6 +128,20 @@ step grade-b-early signoff run signoff/bottom_tracker_170b.toml --early build/gr
 step grade-b-equivalence make grade-b-equivalence
 step grade-b-rtl-equivalence make grade-b-rtl-equivalence
 collect grade-b-signoff-sources
+
+# Revision C: its sources, a new layout through detailed routing, the
+# slack gate, constraints and taps, equivalence with its RTL, and with
+# release 2.2's (the netlists with the windows cut, and the lane proof)
+begin grade-c-signoff-sources taskset -c 11-14 signoff run signoff/bottom_tracker_170c.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/grade_c_sources -j 4
+step grade-c-route make grade-c-route
+step grade-c-gate make grade-c-check-route
+step grade-c-early signoff run signoff/bottom_tracker_170c.toml --early build/grade_c/layout/placed.def \
+  --out build/signoff/grade_c_early
+step grade-c-equivalence make grade-c-equivalence
+step grade-c-window-equivalence make grade-c-window-equivalence PROOF_CPUS=0-7
+collect grade-c-lane-proof
+collect grade-c-signoff-sources
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
