@@ -34,8 +34,8 @@ SIDES = {
         },
     },
     "revision": {
-        "storage": re.compile(LANE + r"(?:(?:lead_line|lag_line|middle)\[\d+\]\[\d+\]\$\S*"
-                              r"|(?:lead_out|lag_out|index_state)\[\d+\]\$\S*"
+        "storage": re.compile(LANE + r"(?:middle\[\d+\]\[\d+\]\$\S*"
+                              r"|(?:lead_line|lag_line|lead_out|lag_out|index_state)\[\d+\]\$\S*"
                               r"|g_entry\[\d+\]\.u_gate\.u_cell) $"),
         "count": 2 * 15 * 16 + 2 * 16 + 5 * 16 + 15 + 15,
         "taps": {

@@ -121,7 +121,12 @@ endif
 .PHONY: grade-c-closure grade-c-layout grade-c-route grade-c
 grade-c-closure: $(GRADE_C_FINAL) $(addprefix $(GRADE_C_LAYOUT_DIR)/,$(GRADE_C_RECORDS))
 
+# The views below are made with the final database held as it is, so those
+# older than it are removed first.
 grade-c-layout: grade-c-closure
+	@for view in final.gds final.png placed.png; do \
+		test $(GRADE_C_LAYOUT_DIR)/$$view -nt $(GRADE_C_LAYOUT_DIR)/final.def || rm -f $(GRADE_C_LAYOUT_DIR)/$$view; \
+	done
 	$(MAKE) --no-print-directory $(GRADE_C_LAYOUT_DIR)/final.gds $(GRADE_C_LAYOUT_DIR)/final.png \
 		$(GRADE_C_LAYOUT_DIR)/placed.png LAYOUT_DIR=$(GRADE_C_LAYOUT_DIR) \
 		$(addprefix -o ,$(GRADE_C_FINAL) $(GRADE_C_LAYOUT_DIR)/placed.def)
