@@ -21,7 +21,7 @@ import sys
 
 SETUP_CLASSES = [
     ("macro read into the read registers", lambda s, e: "u_macro/A_DOUT" in s and ".read_data[" in e),
-    ("lane window, sums and threshold", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(window|sum_|greater_sum|threshold)", e)),
+    ("lane window, sums and threshold", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(window|lead_line|lag_line|lead_out|lag_out|middle|index_state|sum_|greater_sum|threshold)", e)),
     ("lane compare, run rule and log amplitude", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(cell_|best_|peak_|tested_|in_run|last_|first_\d)", e)),
     ("peak insertion", lambda s, e: re.match(r"g_lane\[\d+\]\.u_lane\.(entry_|fill_count|first_return|list_ready)", e)),
     ("vote window", lambda s, e: e.startswith("u_window.")),
