@@ -564,7 +564,9 @@ test or run that covers each finding.
        undecided proof fails.
      - ``make grade-c-lane-proof``, and ``make
        grade-c-lane-proof-fault``, which must fail on a line of 14
-       entries. ``make grade-c-rtl-equivalence`` for every other unit
+       entries. ``make grade-c-rtl-equivalence`` for every other unit.
+       All passed on commit 95c40ed (proof by k-induction; the 14-entry
+       lines break the invariant at cycle 38)
    * - C2
      - The first estimate counted clock edges, not energy. A flop's data
        pin draws power while its clock is held, and each entry still sees
@@ -580,6 +582,7 @@ test or run that covers each finding.
      - ``make grade-c-measure-lanes`` (29.5 mW less for eight lanes),
        ``make grade-c-measure-power`` (release 2.2 read as 90.41 mW
        against the sign-off's 90.078 mW), and the sign-off's power goal
+       (66.759 mW on ``grade-c-6``)
    * - C3
      - The flow's slice geometry fixes 37 stages of 16 bits, the slice
        script stops unless a lane has 592 window registers, and every
@@ -591,7 +594,8 @@ test or run that covers each finding.
        in ``grade_c/``, and ``flow/`` and ``grade_b/`` stay untouched.
      - The five release checksums in ``make signoff``
        (``check-release-def``, ``check-alarm-def``, ``check-grade-def``,
-       ``check-ping-number-def``, ``check-grade-b-def``)
+       ``check-ping-number-def``, ``check-grade-b-def``); ``make
+       signoff`` from a clean checkout of release 2.3 has not run yet
    * - C4
      - Gates below the lane's gated clock add a gate delay in front of
        3,840 entries, a third of the core's flops. The port budgets count
@@ -602,17 +606,19 @@ test or run that covers each finding.
      - The 15 gates of a lane take the lane gate's tree level, with enable
        ``advance & line_index[i]``, and the mean arrival is recorded at
        the tree stage beside release 2.2's.
-     - ``make grade-c-measure-clock`` (the ``clk`` mean 0.026 ns earlier
-       at slow than release 2.2's, at the tree stage), the port classes
-       with the kit's edition (``make grade-c-kit-classes``) and the idle
-       check for the gates' cost between pings
+     - ``make grade-c-measure-clock``: the entries arrive with the lanes'
+       other registers, while the whole tree's mean moved -0.026 ns on
+       ``grade-c-4`` and +0.177 ns on ``grade-c-6`` at slow. The port
+       classes with the kit's edition (``make grade-c-kit-classes``,
+       ``rec_tready`` +0.235 ns) and the idle check for the gates' cost
+       between pings (5.31% of busy)
    * - C5
      - The draft's cell ceiling was looser than the grade's: it locked
        118,000 cells, while the grade's locked files hold 112,000.
      - Serious
      - The grade's 112,000 stands in the revision's limits. The planned
        58,500 cells fit well under it.
-     - The sign-off's cell count
+     - The sign-off's cell count (58,295 cells in its synthesis)
 
 The review could not show whether the tree builder balances across a
 second gate level, which would trade C4's port loss for clock power. The

@@ -334,14 +334,15 @@ those of release 2.2, and software sees no change (Interface
 specification).
 
 What the chip gains is sustained power. Release 2.2 takes 90.078 mW in
-the sign-off's power check. Measured before the layout, the revision's
-lanes take 29.5 mW less than release 2.2's (``make grade-c-measure-lanes``,
-Specification, Revision C, Cost in power). The sign-off's figure for the
-routed release is recorded in the closure record of revision C
-(runs/closure-170c.rst). The margins with the kit's Liberty edition keep
-release 2.2's bars, at least +0.100 ns of setup at slow and +0.050 ns of
-hold at fast in both modes (``make grade-c-kit-timing``, by class with
-``make grade-c-kit-classes``).
+the sign-off's power check and release 2.3 takes 66.759 mW, about a
+quarter less (runs/closure-170c.rst). Measured before the layout, the
+revision's lanes alone foretold 29.5 mW less (``make
+grade-c-measure-lanes``, Specification, Revision C, Cost in power); the
+read selects' wires and a deeper clock tree take back about 6 mW. The
+margins with the kit's Liberty edition keep release 2.2's bars and widen
+them: +0.1692 ns of setup at slow (release 2.2: +0.1081 ns), least in the
+macro reads, and +0.1137 ns of hold at fast in both modes (``make
+grade-c-kit-timing``, by class with ``make grade-c-kit-classes``).
 
 What changes for the chip:
 
@@ -351,8 +352,11 @@ What changes for the chip:
   before.
 * Idle power. The 120 entry clock gates take their clock from above the
   lanes' gates, so their clock pins run between pings too, and idle power
-  rises a little against release 2.2's. The idle figure is in the closure
-  record.
+  rises from 2.45 to 5.31% of the sustained figure (3.83 mW in the own
+  check's idle window), still well under the 15% bar.
+* Clock insertion. The tree is about 0.18 ns deeper at slow than release
+  2.2's (mean arrival at the ``clk`` registers 2.34 ns routed, against
+  2.15 ns), which the new timing models carry.
 * Scan. The chains are stitched again on the new placement, so test
   patterns must be generated from release 2.3's netlist.
 * Spare cells. 130 free groups are placed afresh, in

@@ -2078,6 +2078,11 @@ Cells     Kept as                                          Registers
           ``lag_out``, which is cell 36
 ========= ================================================ =========
 
+The lines are packed arrays (``logic [14:0][15:0]``), so entry e's bit b
+is bit 16e + b of its line. Each entry is written by a clock of its own,
+and an unpacked array of such entries reads as a memory in the sign-off's
+RTL reader, which then could not compare the RTL with the netlist.
+
 At each advance the entry at the index is read into its line's output
 register, and the same entry takes the new value: the sample in the
 leading line, ``middle[20]`` in the lagging line. The index then steps to
@@ -2151,20 +2156,27 @@ entries, the two output registers and the five shifting cells, each of
 small cost that the idle check measures.
 
 ``make grade-c-measure-clock`` gives the mean clock arrival of the core's
-``clk`` registers beside release 2.2's, on the layout of commit 81d672d,
-in ns:
+``clk`` registers beside release 2.2's, in ns. The released layout is
+``grade-c-6`` (commit cf5557e). Layout ``grade-c-4`` (commit 81d672d), whose
+netlist differs only in the lines' names, is given beside it:
 
-======================================== ====== =========== ========== ======
-Stage                                    Corner Release 2.2 Revision C Change
-======================================== ====== =========== ========== ======
-Clock tree, placement's parasitics       slow   2.1840      2.1581     -0.026
-Clock tree, placement's parasitics       fast   1.0683      1.0520     -0.016
-Routed, the hand-off's parasitics        slow   2.1499      2.1119     -0.038
-Routed, the hand-off's parasitics        fast   0.9451      0.9076     -0.038
-======================================== ====== =========== ========== ======
+======================================== ====== =========== ========== ========== ======
+Stage                                    Corner Release 2.2 grade-c-4  grade-c-6  Change
+======================================== ====== =========== ========== ========== ======
+Clock tree, placement's parasitics       slow   2.1840      2.1581     2.3609     +0.177
+Clock tree, placement's parasitics       fast   1.0683      1.0520     1.1829     +0.115
+Routed, the hand-off's parasitics        slow   2.1499      2.1119     2.3357     +0.186
+Routed, the hand-off's parasitics        fast   0.9451      0.9076     1.0268     +0.082
+======================================== ====== =========== ========== ========== ======
 
-The entries arrive with the lanes' mean, at most 0.011 ns later at slow,
-and the mean moves earlier, not later.
+The change is that of ``grade-c-6`` against release 2.2. In both layouts
+the entries arrive with the lanes' other registers (2.368 against
+2.363 ns at slow on ``grade-c-6``), so the entry gates add no gate delay.
+The whole tree of ``grade-c-6`` is deeper, however, while that of
+``grade-c-4`` was shallower than release 2.2's: the tree builder's depth
+moves with the placement and is not held by the revision's scripts. The
+port classes keep at least +0.235 ns of setup with the kit's edition
+(runs/closure-170c.rst).
 
 Slice plan
 ~~~~~~~~~~
@@ -2269,35 +2281,36 @@ holds. On top of those the revision has these targets. Release 2.2's
 figures are those of Revision B, Targets, apart from the mean clock
 arrival (``make grade-c-measure-clock``) and the routed early clock
 (``make grade-b-check-macro-clock-routed``). The revision's figures are
-in the closure record of revision C (runs/closure-170c.rst).
+those of layout ``grade-c-6`` and its sign-off, which the closure record
+of revision C (runs/closure-170c.rst) gives in full.
 
-========================================================== ================================ ==============================
-Target                                                     Bar                              Release 2.2
-========================================================== ================================ ==============================
-Power, sustained workload, typical corner                  at most 80.0 mW (locked goal)    90.078 mW
-Setup at slow, ``func``, sign-off's edition                at least +0.100 ns (locked goal) +0.144 ns
-Setup at slow, both modes, kit's edition, every path class at least +0.100 ns               +0.1081 ns
-Hold at fast, both modes, kit's edition                    at least +0.050 ns               +0.1134 ns
-Mean clock arrival of the core's ``clk`` registers         recorded at the tree stage       2.184 ns at slow, 1.068 ns at
-                                                           beside release 2.2's at each     fast
-                                                           corner, the port classes
+========================================================== ================================ ============================== ==============================
+Target                                                     Bar                              Release 2.2                    Revision C
+========================================================== ================================ ============================== ==============================
+Power, sustained workload, typical corner                  at most 80.0 mW (locked goal)    90.078 mW                      66.759 mW
+Setup at slow, ``func``, sign-off's edition                at least +0.100 ns (locked goal) +0.144 ns                      +0.199 ns
+Setup at slow, both modes, kit's edition, every path class at least +0.100 ns               +0.1081 ns                     +0.1692 ns (macro reads)
+Hold at fast, both modes, kit's edition                    at least +0.050 ns               +0.1134 ns                     +0.1137 ns
+Mean clock arrival of the core's ``clk`` registers         recorded at the tree stage       2.184 ns at slow, 1.068 ns at  2.361 ns at slow, 1.183 ns at
+                                                           beside release 2.2's at each     fast                           fast; port classes at least
+                                                           corner, the port classes                                        +0.235 ns with the kit's
                                                            keeping their bars
-Early clock of each macro                                  inside 0.295 to 0.558 ns at the  0.413 to 0.549 ns at the tree
-                                                           tree stage, and on the routed    stage, 0.562 ns routed at
-                                                           design with the hand-off's       ``u_seabed.g_bank[3]``
+Early clock of each macro                                  inside 0.295 to 0.558 ns at the  0.413 to 0.549 ns at the tree  0.399 to 0.483 ns at the tree
+                                                           tree stage, and on the routed    stage, 0.562 ns routed at      stage, 0.445 to 0.500 ns
+                                                           design with the hand-off's       ``u_seabed.g_bank[3]``         routed
                                                            parasitics
-Global-route overflow after repair                         none                             1 track, listed
-Router DRC markers, DRC, LVS, antennas                     none                             none
-Block-side antenna ratio of each input                     at most 50                       38.80
-Scan chains                                                16, none over 1,000, shift test  766 on ``clk``
-                                                           passing
-Flops behind gates, idle power                             at least 95%, at most 15% of     99.42%, 2.45%
+Global-route overflow after repair                         none                             1 track, listed                none
+Router DRC markers, DRC, LVS, antennas                     none                             none                           none
+Block-side antenna ratio of each input                     at most 50                       38.80                          46.15 (``clk``)
+Scan chains                                                16, none over 1,000, shift test  766 on ``clk``                 774 on ``clk``, shift test
+                                                           passing                                                         passing
+Flops behind gates, idle power                             at least 95%, at most 15% of     99.42%, 2.45%                  99.43%, 5.31%
                                                            busy
-Slices after routing                                       within 5 um of their slots       0.000 um
-Utilization                                                at most 75% placed               67.3%
-Cells                                                      at most 112,000 (the grade's     54,546
+Slices after routing                                       within 5 um of their slots       0.000 um                       0.000 um
+Utilization                                                at most 75% placed               67.3%                          68.5%
+Cells                                                      at most 112,000 (the grade's     54,546                         58,307
                                                            ceiling), planned about 58,500
-========================================================== ================================ ==============================
+========================================================== ================================ ============================== ==============================
 
 Cost in power
 ~~~~~~~~~~~~~

@@ -579,19 +579,18 @@ Assertion                  What it holds
                            one entry of each line is read and written at an advance.
 ========================== ============================================================
 
-The sign-off's RTL steps ran on commit 81d672d (``signoff run
-signoff/bottom_tracker_170c.toml --only
-lock,design,bench,coverage,mutants``):
+The whole sign-off run of ``bottom_tracker_170c`` on layout ``grade-c-6``
+(commit cf5557e, runs/closure-170c.rst) gives these figures for the
+sources:
 
 ============ ================ ===============================================
 Step         Result           Figures
 ============ ================ ===============================================
-lock         3 of 3
-design       14 of 14
 bench        16 of 16         twelve runs, ping of 33,811 cycles
-coverage     pass             654 of 654 lines, 230 of 230 branches
+coverage     pass             every line and branch of the design's own bench
 mutants      pass             27 of 30 caught over all modules (90%, bar 85%),
                               19 of 20 in control logic (95%, bar 70%)
+rtl          7 of 7           the RTL against the sign-off's own synthesis
 ============ ================ ===============================================
 
 The survivors are those of release 2.2, and none lies in changed code:
@@ -602,13 +601,15 @@ The survivors are those of release 2.2, and none lies in changed code:
 * Survivors 9 (``u_sequencer.slot[8]``), 14 (``list_word[38]`` in the peak
   writer) and 91 (``~write`` of a 256x64 macro wrapper).
 
-Two mutants of the draw lie in the lines, a read select bit of
-``lead_line`` stuck and a read address bit of ``lag_line`` inverted, and
-both were killed. None was drawn in the index or the entry gates. The
-mutant step's reader takes each line as a memory, and so it no longer
-tries the survivors for equivalence, as it did for release 2.2. A second
-draw (``--seed 2``) still stops before any mutant, as in release 2.2
-(Second draw of mutants, above).
+Two mutants of the draw lie in the lines' read selects (mutants 25 and 29,
+a bit of ``lead_line`` stuck at 1 and at 0), and both were caught. None
+was drawn in the index or the entry gates, which the lane proof covers
+(below). With the lines declared as unpacked arrays, on commit 81d672d,
+the sign-off's reader took them as a memory, its RTL check could not read
+the sources, and its mutant step no longer tried the survivors for
+equivalence; the packed lines removed both. A second draw (``--seed 2``)
+still stops before any mutant, as in release 2.2 (Second draw of mutants,
+above).
 
 The early run on the synthesized netlist (``signoff run --early``) passes
 lock, constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21), with
@@ -626,8 +627,8 @@ at the tree stage, while the other eleven lie inside.
 ``make grade-b-check-macro-clock-routed-fault`` loads one macro's clock
 net with 0.05 pF in a copy of the slow parasitics, and the check names
 that macro. ``make grade-c-check-macro-clock-routed`` runs the check on
-the revision's final design, and its figures are in the closure record of
-revision C (runs/closure-170c.rst).
+the revision's final design, where every macro lies at 0.445 to
+0.500 ns at slow (runs/closure-170c.rst).
 
 Lane equivalence
 ~~~~~~~~~~~~~~~~
@@ -635,12 +636,28 @@ Lane equivalence
 Release 2.2's lane and the revision's are proved equal as the
 Specification, Revision C, Equivalence gives. Both lanes stand side by
 side behind one ``stream_input`` and take the same inputs, and their
-outputs are compared in every cycle. The invariant relates each window
-cell of release 2.2 to the revision's line entry, output register or
-shifting cell once ``fill_count`` has passed that cell, holds the index
-one-hot, and relates the registers without a reset only where their valid
-and tested flags are set. The proof passes only when it closes by
-induction (``make grade-c-lane-proof``). ``make
-grade-c-lane-proof-fault`` shortens the revision's lines to 14 entries,
-and the proof must fail on it. Every other unit is proved register by
-register with ``make grade-c-rtl-equivalence``.
+outputs (``list_word``, ``list_ending`` and ``list_ready``) are compared
+in every cycle, with ``scan_en`` held low and reset free to come at any
+time. The invariant relates each window cell of release 2.2 to the
+revision's line entry, output register or shifting cell once
+``fill_count`` has passed that cell, holds the index one-hot, and relates
+the registers without a reset only where their valid and tested flags are
+set. It also bounds the input stage's sample count by ``fill_count``, so
+that a tested cell enters only once the window is full: the cell under
+test has no mask of its own (Design review, C1).
+
+The proof runs in SymbiYosys with k-induction at depth 2 and must end in
+"successful proof by k-induction" (``make grade-c-lane-proof``, about
+10 minutes); a bounded, undecided or timed-out run fails. A Yosys
+simulation of the same model on a fixed stream shows peaks reaching both
+lists, so the proof is not vacuous. ``make grade-c-lane-proof-fault``
+shortens the revision's lines to 14 entries, and the same model then
+breaks its invariant (``lead_out`` against cell 15) at cycle 38 of that
+stream; the solver's own search from reset slowed to minutes a step
+before that depth, so the fault is shown by simulation. Every other unit
+is proved register by register (``make grade-c-rtl-equivalence``): each
+RTL against its synthesized netlist, and the two netlists against each
+other with each lane's window cut at the four cells that the lane reads
+(6,927 registers paired, none unpaired). ``make grade-c-window-fault``
+trades two of the cut cells in one lane, and that proof then fails. On
+commit 95c40ed every part passed.

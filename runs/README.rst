@@ -111,3 +111,32 @@ held in a placement region, channels of 17 and 21 rows, the column moved
 west) were judged at global route and by the kit-edition classes, and
 their folders were overwritten; the Specification, Revision B, and the
 pending row of the revision's overflow give their figures.
+
+Revision C's layouts are ``make grade-c`` runs, the flow's stages in
+``build/grade_c/route`` and the closure stage in ``build/grade_c/layout``.
+Slack and hold are the closure's final figures on the flow's extraction,
+or the flow's own after detailed routing where a trial stopped there, and
+the overflow is that of the first global route and after repair.
+Each run overwrote the one before, so only ``grade-c-6`` is kept.
+
+============ ============ ================== ======== ========= ========== ===========================================
+Run          Commit       Stage reached      WNS (ns) Hold (ns) Overflow   What it tried
+============ ============ ================== ======== ========= ========== ===========================================
+grade-c-1    8548cfe      closure            +0.153   +0.115    1 / 1      first netlist; seabed macros 0.58 to 0.60 ns
+                                                                           early routed
+grade-c-2    a149cd6      closure            +0.119   +0.114    1 / 1      seabed macros aim at 0.42 ns
+trial-a1     uncommitted  detailed routing   +0.007   +0.060    3 / 3      strips free of cells at the west mouths
+trial-a2     uncommitted  detailed routing   +0.145   +0.068    4 / 3      column 1.44 um east, on the gcell grid
+trial-a3     uncommitted  closure            +0.054   +0.088    0 / 0      channel 2 one row wider on each side
+grade-c-3    c49a7ef      closure            -0.359   +0.098    73 / 90    index on clk; tolerance registers west
+grade-c-4    81d672d      closure            +0.079   +0.116    0 / 0      index on the lane clock, bit 0 inverted
+trial-e1     uncommitted  detailed routing   -0.010   +0.088    0 / 0      the router's high effort (route stage)
+trial-t1     uncommitted  closure            +0.129   +0.104    0 / 0      peak macros aim at 0.47 ns (0.565 routed)
+grade-c-5    6ea72a0      closure            +0.127   +0.117    0 / 0      the closure's early-clock correction
+grade-c-6    cf5557e      closure            +0.164   +0.113    0 / 0      packed lines; signed off
+============ ============ ================== ======== ========= ========== ===========================================
+
+``grade-c-6`` has a cell area of 1,389,947 um2, no router DRC marker, and
+its routed DEF's checksum is runs/grade-c-6.def.sha256.
+runs/closure-170c.rst gives its sign-off by class, its early macro clock,
+clock arrival and power, and runs/release-2.3.rst its release runs.
