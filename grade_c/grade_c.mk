@@ -158,3 +158,4 @@ include grade_c/measure.mk
 grade-c-picture: $(GRADE_C_LAYOUT_DIR)/final.def grade_c/picture.tcl
 	PICTURE_DEF=$(GRADE_C_LAYOUT_DIR)/final.def PICTURE_PNG=doc/images/revision_c.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit -log $(GRADE_C_LAYOUT_DIR)/picture_readme.log grade_c/picture.tcl
+include grade_c/line_mutants.mk
