@@ -604,7 +604,15 @@ The survivors are those of release 2.2, and none lies in changed code:
 Two mutants of the draw lie in the lines' read selects (mutants 25 and 29,
 a bit of ``lead_line`` stuck at 1 and at 0), and both were caught. None
 was drawn in the index or the entry gates, which the lane proof covers
-(below). With the lines declared as unpacked arrays, on commit 81d672d,
+(below), and by eight hand-placed mutants (``make grade-c-line-mutants``,
+listed in ``grade_c/line_mutants.txt``): the index held or reset to two
+bits, a gate's enable without its index bit or stuck low, a gate's test
+enable stuck high, the read select of the next index or with a bit stuck,
+and the lagging line written from cell 19. Release 2.1's bench fails on
+each in the workload run, by its record compare. The assertion stops the
+two-bit reset first, and with the assertion taken out the compare caught it
+as well (run once by hand). ``make grade-c-line-mutants-fault`` shows the
+target failing on a mutant of a comment, which survives. With the lines declared as unpacked arrays, on commit 81d672d,
 the sign-off's reader took them as a memory, its RTL check could not read
 the sources, and its mutant step no longer tried the survivors for
 equivalence; the packed lines removed both. A second draw (``--seed 2``)

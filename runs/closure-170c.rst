@@ -231,8 +231,9 @@ What failed or went unchecked
   three small buffers; a macro that none of them brings inside the band
   keeps its nearest choice inside the window, and the routed check is the
   only guard.
-* The mutant step's draw includes no mutant of the index or of the entry
-  gates. The lane proof covers them, and the index's one-hot assertion
+* The sign-off's mutant draw includes no mutant of the index or of the
+  entry gates. The lane proof and eight hand-placed mutants (``make
+  grade-c-line-mutants``) cover them, and the index's one-hot assertion
   runs in the simulator only.
 * Density and the kit's extra DRC rules are not checked by this sign-off
   run, as for the releases before.

@@ -140,6 +140,7 @@ step grade-c-early signoff run signoff/bottom_tracker_170c.toml --early build/gr
   --out build/signoff/grade_c_early
 step grade-c-equivalence make grade-c-equivalence
 step grade-c-window-equivalence make grade-c-window-equivalence PROOF_CPUS=0-7
+step grade-c-line-mutants make grade-c-line-mutants
 collect grade-c-lane-proof
 collect grade-c-signoff-sources
 
