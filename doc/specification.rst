@@ -2270,8 +2270,10 @@ changes two things.
 
 ``make grade-c-check-macro-clock`` checks the tree stage and ``make
 grade-c-check-macro-clock-routed`` the final design at slow with the
-hand-off's parasitics, both against release 2.0's window. Their figures
-are in the closure record of revision C (runs/closure-170c.rst).
+hand-off's parasitics, both against release 2.0's window. On layout
+``grade-c-6`` the macros lie at 0.399 to 0.483 ns at the tree stage and
+0.445 to 0.500 ns routed, and the closure changed three of them
+(runs/closure-170c.rst).
 
 Targets
 ~~~~~~~
@@ -2337,5 +2339,8 @@ over the eight lanes (Design review, C2). The entry gates' clock pins draw
 
 From these figures the sustained workload would take about 61 mW (90.1
 less 29.5 mW) before the layout's own effects, against the locked goal of
-80.0 mW. The sign-off's figure for the routed revision is in the closure
-record of revision C (runs/closure-170c.rst).
+80.0 mW. The routed revision takes 66.759 mW in the sign-off (layout
+``grade-c-6``). Broken down by group on the routed designs, the lines take
+25.1 mW less, the clock below the lane gates 3.2 mW less, while the read
+selects' logic with its wires costs 3.1 mW more, the index 1.0 mW and the
+deeper upper tree 0.9 mW (runs/closure-170c.rst, Power).
