@@ -2343,4 +2343,5 @@ less 29.5 mW) before the layout's own effects, against the locked goal of
 ``grade-c-6``). Broken down by group on the routed designs, the lines take
 25.1 mW less, the clock below the lane gates 3.2 mW less, while the read
 selects' logic with its wires costs 3.1 mW more, the index 1.0 mW and the
-deeper upper tree 0.9 mW (runs/closure-170c.rst, Power).
+rest 0.9 mW, most of it the deeper upper tree (runs/closure-170c.rst,
+Power).
