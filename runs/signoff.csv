@@ -53,6 +53,24 @@ bottom_tracker_170b,setup_slack_ns,0.144277
 bottom_tracker_170b,synth_cells,54546
 bottom_tracker_170b,timed_endpoints,49871
 bottom_tracker_170b,wire_length_um,4.99008e+06
+bottom_tracker_170c,bench_busy_end_ns,397838
+bottom_tracker_170c,bench_busy_start_ns,208.7
+bottom_tracker_170c,bench_idle_end_ns,422366
+bottom_tracker_170c,bench_idle_start_ns,398846
+bottom_tracker_170c,bench_ping_cycles,33811
+bottom_tracker_170c,cell_area_um2,1.38995e+06
+bottom_tracker_170c,core_area_um2,3.28107e+06
+bottom_tracker_170c,die_area_um2,3.36063e+06
+bottom_tracker_170c,excepted_endpoints,464
+bottom_tracker_170c,exceptions,10
+bottom_tracker_170c,hold_slack_ns,0.13005
+bottom_tracker_170c,max_delays_ns,5.88
+bottom_tracker_170c,period_ns,5.88
+bottom_tracker_170c,power_mw,66.7593
+bottom_tracker_170c,setup_slack_ns,0.198684
+bottom_tracker_170c,synth_cells,58295
+bottom_tracker_170c,timed_endpoints,50711
+bottom_tracker_170c,wire_length_um,5.73432e+06
 bottom_tracker_alarm,bench_busy_end_ns,436359
 bottom_tracker_alarm,bench_busy_start_ns,209.6
 bottom_tracker_alarm,bench_idle_end_ns,463226
