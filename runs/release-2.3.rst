@@ -14,16 +14,19 @@ All runs below read the working tree's build of layout ``grade-c-6``
 ``make grade-c`` of commit cf5557e; the later commits up to 6b007db left
 that database unchanged (``make check-grade-c-def`` passes on it).
 
-================================================ ============ ========= ======================================
-Run                                              Started      Took      Result
-================================================ ============ ========= ======================================
-``signoff run signoff/bottom_tracker_170c.toml   00:39        39 min    31 passed, ``record`` failed: no row
--j 12`` (whole run)                                                     in runs/signoff.csv yet
-``--record --only bench,size,placement,routing,  01:18        9 min     the row of the main figures, committed
-power,slack,constrained,exceptions,goals``                              in 6b007db
-``--release -j 12 --out                          01:32        27 min    SIGNOFF PASS, 32 passed, 16 faults
-build/signoff/grade_c_release``
-================================================ ============ ========= ======================================
+=============================== ======= ======= ==========================================
+Run                             Started Took    Result
+=============================== ======= ======= ==========================================
+Whole run (``-j 12``)           00:39   39 min  31 passed, ``record`` failed: no row in
+                                                runs/signoff.csv yet
+``--record`` of the checks that 01:18   9 min   the row of the main figures, committed in
+give the main figures                           6b007db
+``--release`` (``--out          01:32   27 min  SIGNOFF PASS, 32 passed, 16 faults
+build/signoff/grade_c_release``)
+=============================== ======= ======= ==========================================
+
+The record run took ``--only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals``.
 
 Two earlier whole runs were stopped by hand: the first read the lines as
 an unpacked array, which the sign-off's RTL reader took as a memory
