@@ -21,8 +21,8 @@ Whole run (``-j 12``)           00:39   39 min  31 passed, ``record`` failed: no
                                                 runs/signoff.csv yet
 ``--record`` of the checks that 01:18   9 min   the row of the main figures, committed in
 give the main figures                           6b007db
-``--release`` (``--out          01:32   27 min  SIGNOFF PASS, 32 passed, 16 faults
-build/signoff/grade_c_release``)
+``--release``                   01:32   27 min  SIGNOFF PASS, 32 passed, 16 faults, in
+                                                ``build/signoff/grade_c_release``
 =============================== ======= ======= ==========================================
 
 The record run took ``--only
