@@ -93,9 +93,6 @@ foreach lane {0 1 2 3 4 5 6 7} {
 }
 
 # Vote window
-# This part and the read registers below repeat the flow's slice stage,
-# which every release runs and which stops on the revision's lanes, so it
-# can't be shared without changing the releases' layouts.
 # The flattened index runs over the window's rows and columns from the
 # last, so group g holds row 2 - g / 3 and column 2 - g % 3. The shift
 # from column c + 1 into column c is checked below before anything moves.
