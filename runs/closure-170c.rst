@@ -237,3 +237,8 @@ What failed or went unchecked
   runs in the simulator only.
 * Density and the kit's extra DRC rules are not checked by this sign-off
   run, as for the releases before.
+* The revision's slice stage repeats the flow's vote-window and
+  read-register placement (about 170 lines), because the flow's slice
+  stage, which every release runs, stops on the revision's lanes. The
+  routed early-clock check likewise repeats much of the tree-stage
+  check's tracing, which stays as the releases run it.
