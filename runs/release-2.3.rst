@@ -59,13 +59,38 @@ Own checks and proofs on the same build, each ending in PASS:
 ``make signoff``
 ----------------
 
-Not finished. A clean clone of 6b007db (``/var/cache/rel23``) was started
-at 02:03 with ``make signoff-releases`` and then ``make signoff-grade``;
-its remaining parts, ``signoff-ping-number``, ``signoff-grade-b`` and
-``signoff-grade-c``, take about 2.5 hours more and were not run. So the
-five release checksums and the six configurations have not yet been
-checked together from a clean checkout of release 2.3, and the release
-run above is on the working tree's build, not on such a clone.
+Not finished. In a clean clone of 6b007db (``/var/cache/rel23``, its
+``build`` folder empty at the start) the first two parts ran, each with
+exit 0:
+
+================================================ ========== ========== ===========
+Part                                             Started    Ended      Took
+================================================ ========== ========== ===========
+``signoff-releases`` (release 1.0 and ECO 1      02:03:13   02:54:59   52 min
+rebuilt, checksums, checks, hand-off, the two
+sign-off runs side by side)
+``signoff-grade`` (release 2.0 rebuilt, its      02:54:59   03:39:23   44 min
+checks, hand-off, kit timing and sign-off run)
+================================================ ========== ========== ===========
+
+::
+
+    check-release-def: PASS (build/layout/final.def equals the DEF of runs/route-8.def.sha256, sha256 abe21abd...)
+    check-alarm-def: PASS (build/alarm/final.def equals the DEF of runs/eco-1.def.sha256, sha256 720f4afe...)
+    SIGNOFF PASS bottom_tracker: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS bottom_tracker_alarm: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS bottom_tracker_170: 31 passed; not applicable: lock, rebuilt, levels
+
+The ECO's hand-off constraints kept their listed 2.3 ps of pessimism on
+hold at fast (row ``alarm_handoff_hold``), and the grade's hand-off
+parasitics equal its sign-off's apart from ``*DATE``. The remaining parts,
+``signoff-ping-number``, ``signoff-grade-b`` (which now checks release
+2.2's DEF against grade-b-16's checksum) and ``signoff-grade-c``, take
+about 2.5 hours more and were not run, so release 2.2's and the revision's
+checksums and the sign-off of ``bottom_tracker_ping_number``,
+``bottom_tracker_170b`` and ``bottom_tracker_170c`` from a clean checkout
+are still open. The release run above is on the working tree's build, not
+on such a clone.
 
 CI
 --
