@@ -594,8 +594,10 @@ test or run that covers each finding.
        in ``grade_c/``, and ``flow/`` and ``grade_b/`` stay untouched.
      - The five release checksums in ``make signoff``
        (``check-release-def``, ``check-alarm-def``, ``check-grade-def``,
-       ``check-ping-number-def``, ``check-grade-b-def``); ``make
-       signoff`` from a clean checkout of release 2.3 has not run yet
+       ``check-ping-number-def``, ``check-grade-b-def``), all held by the
+       parts of ``make signoff`` in a clean clone of release 2.3, which
+       also rebuilt the revision to grade-c-6's checksum
+       (runs/release-2.3.rst)
    * - C4
      - Gates below the lane's gated clock add a gate delay in front of
        3,840 entries, a third of the core's flops. The port budgets count

@@ -357,6 +357,11 @@ the locked bench".
 The draw was tried again on 2026-12-24 with the same sign-off version
 (1.6d) on the sources of commit 77da219, and stopped the same way, at
 563.710 ns of the ``settings`` run with VOTE reading 00030004.
+It was tried once more on 2026-12-25, again with sign-off 1.6d, as
+``signoff run signoff/bottom_tracker_170c.toml --only mutants --seed 2``
+on revision C's sources (release 2.3, commit 6b007db), and stopped after
+123 s at the same point, 563.710 ns of the ``settings`` run with VOTE
+reading 00030004.
 
 The 170 MHz grade
 -----------------

@@ -59,9 +59,13 @@ Own checks and proofs on the same build, each ending in PASS:
 ``make signoff``
 ----------------
 
-Not finished. In a clean clone of 6b007db (``/var/cache/rel23``, its
-``build`` folder empty at the start) the first two parts ran, each with
-exit 0:
+Run in full, on 6b007db alone. In a clean clone of 6b007db
+(``/var/cache/rel23``, its ``build`` folder empty at the start) the five
+parts that ``make signoff`` runs were run one by one, in its order, each
+with exit 0. The first two ran on 2026-12-25 from 02:03 and the last three
+from 04:26 in the same clone, with nothing changed in between; so the
+parts ran in two sittings, not as one ``make signoff`` command. Times are
+the clone's logs':
 
 ================================================ ========== ========== ===========
 Part                                             Started    Ended      Took
@@ -71,7 +75,25 @@ rebuilt, checksums, checks, hand-off, the two
 sign-off runs side by side)
 ``signoff-grade`` (release 2.0 rebuilt, its      02:54:59   03:39:23   44 min
 checks, hand-off, kit timing and sign-off run)
+``signoff-ping-number`` (release 2.0's checksum, 04:26:48   05:06:35   39 min
+ECO 2 rebuilt to eco-2's checksum, its checks,
+hand-off and sign-off run)
+``signoff-grade-b`` (ECO 2's checksum, revision  05:06:35   05:51:57   45 min
+B rebuilt to grade-b-16's checksum, route gate,
+equivalence, checks, hand-off, kit timing,
+sign-off run)
+``signoff-grade-c`` (revision B's checksum,      05:51:57   06:40:51   48 min
+revision C rebuilt to grade-c-6's checksum,
+route gate, both equivalences with the lane
+proof and its fault, line mutants, checks, early
+macro clock at the tree stage and routed,
+hand-off, kit timing, sign-off run)
 ================================================ ========== ========== ===========
+
+The parts add up to 228 min. They ran one after the other, since each
+part starts from the checksum check of the database before it, and each
+part's own sign-off run takes most of the memory that two runs side by
+side may use.
 
 ::
 
@@ -80,17 +102,52 @@ checks, hand-off, kit timing and sign-off run)
     SIGNOFF PASS bottom_tracker: 30 passed; not applicable: lock, frozen, rebuilt, levels
     SIGNOFF PASS bottom_tracker_alarm: 31 passed; not applicable: lock, rebuilt, levels
     SIGNOFF PASS bottom_tracker_170: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-def: PASS (build/grade/layout/final.def equals the DEF of runs/grade-4.def.sha256, sha256 9ef62e68...)
+    check-ping-number-def: PASS (build/ping_number/final.def equals the DEF of runs/eco-2.def.sha256, sha256 8768e785...)
+    SIGNOFF PASS bottom_tracker_ping_number: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-b-def: PASS (build/grade_b/layout/final.def equals the DEF of runs/grade-b-16.def.sha256, sha256 bb34d7f6...)
+    SIGNOFF PASS bottom_tracker_170b: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-c-def: PASS (build/grade_c/layout/final.def equals the DEF of runs/grade-c-6.def.sha256, sha256 cc35173b...)
+    ok: first global route overflow 0 tracks
+    ok: repaired global route overflow 0 tracks
+    lane proof: PASS (by induction; the fixed stream gives peaks in both lists)
+    lane proof fault: PASS (lines of 14 entries break the proof's invariant)
+    macro clock: PASS (12 macros inside 0.295 to 0.558 ns)
+    ok   func  slow handoff  setup      +0.1692 ns (bar +0.100)
+    ok   func  fast handoff  hold       +0.1137 ns (bar +0.050)
+    kit timing: PASS
+    figures: ... power_mw=66.759 period_ns=5.88 setup_slack_ns=0.19868 hold_slack_ns=0.13005 ...
+    SIGNOFF PASS bottom_tracker_170c: 31 passed; not applicable: lock, rebuilt, levels
 
 The ECO's hand-off constraints kept their listed 2.3 ps of pessimism on
-hold at fast (row ``alarm_handoff_hold``), and the grade's hand-off
-parasitics equal its sign-off's apart from ``*DATE``. The remaining parts,
-``signoff-ping-number``, ``signoff-grade-b`` (which now checks release
-2.2's DEF against grade-b-16's checksum) and ``signoff-grade-c``, take
-about 2.5 hours more and were not run, so release 2.2's and the revision's
-checksums and the sign-off of ``bottom_tracker_ping_number``,
-``bottom_tracker_170b`` and ``bottom_tracker_170c`` from a clean checkout
-are still open. The release run above is on the working tree's build, not
-on such a clone.
+hold at fast (row ``alarm_handoff_hold``), and each grade's hand-off
+parasitics equal its sign-off's apart from ``*DATE``. All five release
+DEFs and the revision's were rebuilt byte for byte, and the sign-off
+figures of the three later configurations equal those of their records:
+ECO 2 setup +0.112 ns, hold +0.086 ns, 91.578 mW; revision B +0.144 ns,
++0.137 ns, 90.078 mW; revision C +0.199 ns, +0.130 ns, 66.759 mW. The lock
+check has nothing to compare in the clone, since no master copy of the
+lock stands beside it (``not applicable: lock``); it passed in the working
+tree (runs above).
+
+Release run in the clone
+------------------------
+
+``signoff run signoff/bottom_tracker_170c.toml --release --out
+build/signoff/grade_c_release`` ran on the clone's build of 6b007db, from
+06:07 to 06:30 beside the sign-off run of the part ``signoff-grade-c``,
+and took 23 min:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 840 s
+    PASS  lvs          11 of 11 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 962 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 445 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=66.759 period_ns=5.88 setup_slack_ns=0.19868 hold_slack_ns=0.13005 ...
+    SIGNOFF PASS bottom_tracker_170c: 31 passed; not applicable: lock, rebuilt, levels
 
 CI
 --
@@ -103,3 +160,7 @@ cut-netlist proof against release 2.2 and the lane proof. The line
 mutants (19 s) were added to CI after 02cf09b. The run is 11 minutes
 over the 29 minutes of release 2.2's CI, mostly the revision's layout and
 its source groups; the lane proof runs beside the other steps.
+
+The project's CI on commit 5cc8ab6, whose sources and scripts equal
+6b007db's (only documents and records differ), passed in 2,002 s (33 min)
+on this machine.
