@@ -32,11 +32,14 @@ all: synth
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and the words of its command, and is
 # rewritten only when they change, so that a stage is redone on new content, not on
-# new dates. $(1) lists the files and $(2) the words.
+# new dates. $(1) lists the files and $(2) the words. Each make writes its
+# own scratch file and renames it into place, so that two makes that refresh
+# the same stamp at once (a step beside the next ones) do not meet on it.
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.new.XXXXXX) && { sha256sum $(1) && printf '%s\n' $(2); } > $$new \
+		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi \
+		|| { rm -f $$new; exit 1; }
 endef
 
 # Synthesis
