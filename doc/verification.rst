@@ -359,9 +359,14 @@ The draw was tried again on 2026-12-24 with the same sign-off version
 563.710 ns of the ``settings`` run with VOTE reading 00030004.
 It was tried once more on 2026-12-25, again with sign-off 1.6d, as
 ``signoff run signoff/bottom_tracker_170c.toml --only mutants --seed 2``
-on revision C's sources (release 2.3, commit 6b007db), and stopped after
+on revision C's sources (commit 6b007db), and stopped after
 123 s at the same point, 563.710 ns of the ``settings`` run with VOTE
-reading 00030004.
+reading 00030004. A later try the same day, with ``-j 2`` on the working
+tree of c9e729f (the same sources as release 2.3, 93c2dbf), stopped after
+164 s at the same point. The error now adds that Yosys drops delays and
+that a module which needs them goes under ``[[mutants.keep]]``; no module
+of the design has delays, and keeping a module out of the draw would take
+its mutants away, so the configuration was not changed.
 
 The 170 MHz grade
 -----------------

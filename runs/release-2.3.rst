@@ -1,10 +1,15 @@
 Release 2.3
 ===========
 
-Release 2.3 is commit 6b007db: revision C of the 170 MHz grade, release
+Release 2.3 is commit 93c2dbf: revision C of the 170 MHz grade, release
 2.2's function with each lane's window kept as two delay lines, with the
 same pins and outline (Specification, Revision C; runs/closure-170c.rst).
-The commits after 6b007db change documents and records only.
+Its sources, scripts, settings and layout are those of 6b007db, on which
+the revision was first signed off (the runs below); 93c2dbf changes only
+the Makefile's rule for content stamps, so that two makes that refresh the
+same stamp at once (CI's lane proof beside revision B's layout) no longer
+meet on one scratch file (section CI). The commits after 93c2dbf change
+documents and records only.
 
 Sign-off runs
 -------------
@@ -56,8 +61,69 @@ Own checks and proofs on the same build, each ending in PASS:
 ``grade-c-kit-timing`` (setup +0.1692 ns, hold +0.1137 ns) and
 ``grade-c-check-macro-clock-routed`` (0.445 to 0.500 ns).
 
-``make signoff``
-----------------
+``make signoff`` on 93c2dbf, one command
+---------------------------------------
+
+In a clean clone of 93c2dbf (``/var/cache/rel23b``, with no ``build``
+folder at the start), one ``make signoff`` command ran from 07:18:01 to
+10:49:29 on 2026-12-25 and ended with exit 0: 211.5 min. It rebuilt all
+six layouts to their checksums and gave SIGNOFF PASS for all six
+configurations. The parts' times below are read from the clone's files:
+each part's first build folder was made at its start, and the command's
+start and end were written beside its log.
+
+================================================ ========== ========== ===========
+Part                                             Started    Ended      Took
+================================================ ========== ========== ===========
+``signoff-releases``                             07:18:01   07:58:41   41 min
+``signoff-grade``                                07:58:41   08:32:22   34 min
+``signoff-ping-number``                          08:32:22   09:10:07   38 min
+``signoff-grade-b``                              09:10:07   09:55:09   45 min
+``signoff-grade-c``                              09:55:09   10:49:29   54 min
+================================================ ========== ========== ===========
+
+Excerpt of the command's log (checksums shortened):
+
+::
+
+    check-release-def: PASS (build/layout/final.def equals the DEF of runs/route-8.def.sha256, sha256 abe21abd...)
+    check-alarm-def: PASS (build/alarm/final.def equals the DEF of runs/eco-1.def.sha256, sha256 720f4afe...)
+    SIGNOFF PASS bottom_tracker_alarm: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS bottom_tracker: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    ok: first global route overflow 39 tracks (pending row lists 48)
+    ok: repaired global route overflow 48 tracks (pending row lists 48)
+    SIGNOFF PASS bottom_tracker_170: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-def: PASS (build/grade/layout/final.def equals the DEF of runs/grade-4.def.sha256, sha256 9ef62e68...)
+    check-ping-number-def: PASS (build/ping_number/final.def equals the DEF of runs/eco-2.def.sha256, sha256 8768e785...)
+    SIGNOFF PASS bottom_tracker_ping_number: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-b-def: PASS (build/grade_b/layout/final.def equals the DEF of runs/grade-b-16.def.sha256, sha256 bb34d7f6...)
+    ok: first global route overflow 1 tracks (pending row lists 1)
+    SIGNOFF PASS bottom_tracker_170b: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-c-def: PASS (build/grade_c/layout/final.def equals the DEF of runs/grade-c-6.def.sha256, sha256 cc35173b...)
+    ok: first global route overflow 0 tracks
+    ok: repaired global route overflow 0 tracks
+    lane proof: PASS (by induction; the fixed stream gives peaks in both lists)
+    lane proof fault: PASS (lines of 14 entries break the proof's invariant)
+    grade-c-line-mutants: PASS (8 mutants killed)
+    macro clock: PASS (12 macros inside 0.295 to 0.558 ns)
+    macro clock routed: PASS (12 macros at slow, window 0.295 to 0.558 ns)
+    ok   func  slow handoff  setup      +0.1692 ns (bar +0.100)
+    ok   func  fast handoff  hold       +0.1137 ns (bar +0.050)
+    kit timing: PASS
+    figures: ... power_mw=66.759 period_ns=5.88 setup_slack_ns=0.19868 hold_slack_ns=0.13005 ...
+    SIGNOFF PASS bottom_tracker_170c: 31 passed; not applicable: lock, rebuilt, levels
+    PASS: every input of the revision at or below a CAR of 50
+
+The two overflow rows of release 2.0 (39 and 48 tracks) and release 2.2
+(1 track) are the listed ones of those releases, unchanged. The sign-off
+figures of every configuration equal those of the earlier run on 6b007db
+below: ECO 2 setup +0.112 ns, hold +0.086 ns, 91.578 mW; revision B
++0.144 ns, +0.137 ns, 90.078 mW; revision C +0.199 ns, +0.130 ns,
+66.759 mW. Each grade's hand-off parasitics equal its sign-off run's apart
+from ``*DATE``. The lock check is not applicable in the clone, as below.
+
+``make signoff`` on 6b007db, in two sittings
+--------------------------------------------
 
 Run in full, on 6b007db alone. In a clean clone of 6b007db
 (``/var/cache/rel23``, its ``build`` folder empty at the start) the five
@@ -130,11 +196,27 @@ check has nothing to compare in the clone, since no master copy of the
 lock stands beside it (``not applicable: lock``); it passed in the working
 tree (runs above).
 
-Release run in the clone
-------------------------
+Release runs in the clones
+--------------------------
 
-``signoff run signoff/bottom_tracker_170c.toml --release --out
-build/signoff/grade_c_release`` ran on the clone's build of 6b007db, from
+``signoff run signoff/bottom_tracker_170c.toml --release -j 12 --out
+build/signoff/grade_c_release``, on cores 0 to 13, ran on the clone's
+build of 93c2dbf after its ``make signoff`` command had ended, from
+10:50:12 to 11:14:26 on 2026-12-25 (24 min, exit 0):
+
+::
+
+    PASS  rtl          7 of 7 items passed, 820 s
+    PASS  lvs          11 of 11 items passed, 845 s
+    PASS  mutants      2 of 2 items passed, 857 s
+    PASS  drc          3 of 3 items passed, 894 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 546 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=66.759 period_ns=5.88 setup_slack_ns=0.19868 hold_slack_ns=0.13005 ...
+    SIGNOFF PASS bottom_tracker_170c: 31 passed; not applicable: lock, rebuilt, levels
+
+The same release run on the earlier clone's build of 6b007db ran from
 06:07 to 06:30 beside the sign-off run of the part ``signoff-grade-c``,
 and took 23 min:
 
