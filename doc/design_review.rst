@@ -594,8 +594,8 @@ test or run that covers each finding.
        in ``grade_c/``, and ``flow/`` and ``grade_b/`` stay untouched.
      - The five release checksums in ``make signoff``
        (``check-release-def``, ``check-alarm-def``, ``check-grade-def``,
-       ``check-ping-number-def``, ``check-grade-b-def``), all held by the
-       parts of ``make signoff`` in a clean clone of release 2.3, which
+       ``check-ping-number-def``, ``check-grade-b-def``), all held by one
+       ``make signoff`` command in a clean clone of release 2.3, which
        also rebuilt the revision to grade-c-6's checksum
        (runs/release-2.3.rst)
    * - C4

@@ -246,3 +246,21 @@ its source groups; the lane proof runs beside the other steps.
 The project's CI on commit 5cc8ab6, whose sources and scripts equal
 6b007db's (only documents and records differ), passed in 2,002 s (33 min)
 on this machine.
+
+The project's CI on c9e729f, whose sources and scripts also equal
+6b007db's, failed three steps after 1,601 s: ``grade-b-route``,
+``grade-b-check-route`` and ``grade-b-early``. The lane proof, which runs
+beside the next steps, and revision B's layout each refreshed the stamp of
+release 2.2's patched sources at the same moment through one scratch file
+``inputs.sha256.new``; one make renamed it away and the other's ``rm``
+failed, so revision B was not laid out. Twelve makes refreshing that stamp
+at once failed 8 of 12 with the old rule (and deleted the stamp) and all
+passed with the new one, which gives each make its own scratch file
+(commit 93c2dbf). Nothing else changed.
+
+``.ci/run`` with an empty ``HOME``, in a clean clone of 93c2dbf, then
+passed 43 of 43 steps in 2,200 s (37 min, 11:30 to 12:07 on 2026-12-25),
+alone on the machine. A first try of it, started with an emptied
+environment rather than only an empty ``HOME``, failed at synthesis since
+the kit's location variable was unset; it was stopped, and it says
+nothing about the project.
