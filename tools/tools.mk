@@ -24,6 +24,8 @@ SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
 # print the last such warning after the bench's last line, which the sim rule
 # reads, so the checks are turned off.
 SIMULATE = poppy sim --top $(BENCH_TOP) +notimingchecks
+# A macro defined for one run: $(call SIM_DEFINE,NAME), among the run's plusargs
+SIM_DEFINE = +define+$(1)
 
 # Placement and routing (laypnr); OpenROAD itself draws the pictures
 PNR := laypnr
