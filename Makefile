@@ -352,6 +352,7 @@ signoff-grade-c:
 	$(MAKE) grade-c-rtl-equivalence
 	$(MAKE) grade-c-lane-proof-fault
 	$(MAKE) grade-c-line-mutants
+	$(MAKE) grade-c-select-copies
 	$(MAKE) grade-c-checks
 	$(MAKE) grade-c-check-macro-clock
 	$(MAKE) grade-c-handoff

@@ -1649,13 +1649,22 @@ one for each row and each half of the row's list word (bits 62:0 and
 125:63). Each is loaded from ``read_rotation[0]`` on the pipeline clock
 with no enable and no reset, exactly as the original is, and the stall
 stops that clock for the sequencer and the window alike. Every copy
-therefore equals the original in every cycle, and the multiplexers of each
-row half read their own copy, about a sixth of the load each. The
-original still drives the centre's first-return flag. A decode, if one is
-ever wanted, is logic after a copy and never the copy itself (Design
-review, B2). The assertion ``a_rotation_copy`` checks in every simulation
-that each copy equals the original, with ``===``, so that both are
-unknown alike before the first pipeline clock. No cycle is added.
+therefore equals the original from the first pipeline clock after
+power-up on, and the multiplexers of each row half read their own copy,
+about a sixth of the load each. The original still drives the centre's
+first-return flag. A decode, if one is ever wanted, is logic after a copy
+and never the copy itself (Design review, B2). No cycle is added.
+
+The pipeline clock first runs at the first vote, so until then the copies
+and the original hold power-up values of their own. This does no harm.
+The one column that they select before that clock is loaded at it, ahead
+of the vote's first read, and no centre that the pipeline marks valid
+takes that column, so the records do not depend on those values. A scan
+shift loads them independently as well, and they agree again from the
+next pipeline clock. The assertion ``a_rotation_copy`` checks in every
+simulation that each copy equals the original at every pipeline clock
+after the first, through every reset. It compares with ``===``, since a
+four-state simulation can load both with the same unknown value.
 
 Ping number at the record pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1832,8 +1841,10 @@ the last proof ``grade_b/merge_copies.py`` therefore writes a copy of the
 revision's netlist in which the twelve copy bits are merged into the
 original. It moves every load of a copy to the original's output and
 removes the copy. It refuses a copy whose cell, clock, data or reset pin
-differs from the original's, so only registers that equal the original in
-every cycle are merged. A copy loaded from ``read_rotation[0][1]`` instead
+differs from the original's, so only registers that equal the original
+from the first pipeline clock on are merged. The merged netlist differs
+from the revision only before that clock and in the column loaded at it,
+which no valid centre takes (Rotation select copies, above). A copy loaded from ``read_rotation[0][1]`` instead
 of ``read_rotation[0][0]`` is refused (``make
 grade-b-merge-copies-fault``). Each macro gate is taken as a copy of its
 pair's gate, and release 2.1's inferred gates of the output stage as
@@ -2117,19 +2128,20 @@ clock. Both lines read through an AND-OR select: each entry is ANDed with
 its index bit and the 15 products are ORed. Only two select lines switch
 at an advance, the bit that falls and the bit that rises, where a binary
 index would switch select inputs of every multiplexer. A state with no bit
-or several bits set can come only from scan shift, and the next reset
-returns it to entry 0. The masking by ``fill_count`` covers the advances
+or several bits set can come only from power-up or scan shift, and the
+next reset returns it to entry 0. The masking by ``fill_count`` covers the advances
 after that reset. The assertion ``a_line_index_one_hot`` checks at every
 ``clk`` edge outside reset and scan shift that exactly one bit is set.
 
 The register ``index_state`` holds the index with bit 0 inverted
 (``line_index`` is ``index_state`` with bit 0 flipped), so that it resets
-to all zeros. A two-state simulation, such as the sign-off's bench,
-applies an asynchronous reset only at an edge of it. With a reset held
-from time zero, the lane gate keeps the lane clock stopped through the
-reset, so a reset value of 1 would never be loaded and the index would
-start empty. A register that resets to zero starts right without that
-edge. A first version clocked the index on ``clk`` with ``advance`` as its
+to all zeros. A two-state simulation applies an asynchronous reset only
+at an edge of it. With a reset held from time zero, the lane gate keeps
+the lane clock stopped through the reset, so a reset value of 1 would
+never be loaded and the index would start empty. A register that resets
+to zero starts right without that edge in a simulation that starts every
+register at zero, such as the sign-off's bench. From a random two-state
+start it holds its drawn value until the reset's first edge. A first version clocked the index on ``clk`` with ``advance`` as its
 enable instead. On the layout of that version (commit c49a7ef) the placer
 put the vote window's tolerance registers west of the peak-list column,
 with setup at -0.36 ns and 90 tracks of global-route overflow, so it was
@@ -2240,7 +2252,9 @@ Verification specification, Revision C, Lane equivalence.
 
 ``make grade-c-equivalence`` compares the closure's netlist with the
 synthesized netlist as for revision B. Release 2.1's nineteen simulator
-runs pass on the revision's sources (``make grade-c-sim``).
+runs pass on the revision's sources, and so does a run that starts the
+select copies unequal to their original (``make grade-c-sim``,
+Verification specification, Revision C).
 
 Early macro clock
 ~~~~~~~~~~~~~~~~~

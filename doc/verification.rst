@@ -549,8 +549,10 @@ RTL and on the routed netlist. Every run compares whole records, bits
 ================================= ============================================================
 Assertion                         What it holds
 ================================= ============================================================
-``a_rotation_copy``               Each select copy equals ``read_rotation[1]`` in every cycle
-                                  (unknown alike before the first pipeline clock).
+``a_rotation_copy``               Each select copy equals ``read_rotation[1]`` at every
+                                  pipeline clock after the first, through every reset. Both
+                                  hold power-up values before the first, which the pipeline
+                                  never uses (Specification, Rotation select copies).
 ``a_macro_clock_gated``           Each macro's clock rises only in cycles that its pair's or
                                   the store's enable or ``scan_en`` opens.
 ================================= ============================================================
@@ -577,9 +579,10 @@ sign-off's mutant draw catches 27 of 30 over all modules (90%) and 19 of
 Revision C (release 2.3)
 ------------------------
 
-Release 2.1's testbench and model run unchanged on the revision's RTL.
-``make grade-c-sim`` passes all nineteen simulator runs. The revision adds
-one assertion to its RTL.
+Release 2.1's model and testbench run on the revision's RTL, with one run
+added by ``grade_c/tb.patch``. ``make grade-c-sim`` passes all twenty
+simulator runs. The revision adds one assertion to its RTL and starts
+``a_rotation_copy`` at the second pipeline clock (Revision B, above).
 
 ========================== ============================================================
 Assertion                  What it holds
@@ -632,6 +635,39 @@ above).
 The early run on the synthesized netlist (``signoff run --early``) passes
 lock, constrained (19 of 19), exceptions (3 of 3) and sdc (21 of 21), with
 26,933 timed endpoints.
+
+Select copies from a power-up state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``select_copies`` deposits values into the six select copies and
+``read_rotation[1]`` before its resets, each copy unequal to the original
+(1, 2, 3, 1, 2 and 3 against 0), as a power-up state can leave them. It
+then applies N = 64 with every other register at its reset value and
+votes one ping with the assertions on, comparing all 1,024 records with
+the model. The bench fails the run if the first pipeline clock no longer
+finds the deposited values. The deposit names RTL registers, so the run
+is compiled only with ``RTL_DEPOSITS`` defined and is not among the
+sign-off's runs, which also run on netlists.
+
+``make grade-c-select-copies`` runs it three times. It passes on the
+revision's sources. On release 2.2's sources it fails, because all six
+``a_rotation_copy`` instances compare the deposited values at the first
+pipeline clock, while every record still matches. With one copy loaded
+with its two bits swapped (row 2, upper half) it fails at that copy's
+assertion.
+
+A random two-state start of the window and the sequencer alone, in the
+simulator's trial mode (tools/README.rst), gave the same split over 32
+start states of the ``stalls`` run: all 32 passed on the revision's
+sources, and all 32 failed at ``a_rotation_copy`` on release 2.2's with
+every record right. A random two-state start of the whole design is not
+a usable test of the lanes. There the simulator applies an asynchronous
+reset only at an edge, so where the reset synchronizer starts at 0 the
+core reset never falls and the lanes' index keeps its drawn value.
+``a_line_index_one_hot`` then fires at 9,675 ns, the ``clk`` edge at
+which the bench's opening pulse releases the core (the ``workload`` run
+from start state 2). A real reset holds the index at entry 0 by level, so
+this is a limit of that simulation, and it is left as it is.
 
 Early macro clock on the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,9 +8,9 @@ The revision keeps six 2-bit copies of the sequencer's rotation register
 (u_sequencer.read_rotation[1][bit]) from the stage before, on the same
 clock, with no enable and no reset. A copy whose cell, clock, data or reset
 pin differs from its original's stops the merge, so that only registers that
-equal the original in every cycle are merged. Every load of a copy is moved
-to the original's output and the copy is removed, which gives a netlist with
-release 2.1's registers for the register-paired proof.
+equal the original from the first clock on are merged. Every load of a copy
+is moved to the original's output and the copy is removed, which gives a
+netlist with release 2.1's registers for the register-paired proof.
 """
 import re
 import sys

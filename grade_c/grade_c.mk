@@ -1,13 +1,14 @@
 # Release 2.3, revision C of the 170 MHz grade
 # The revision's RTL is release 2.2's patched copy with the revision's
 # patch on top (the lanes' windows as delay lines), applied to a copy under
-# $(GRADE_C_SRC). Its bench and model are release 2.1's, unchanged. The
-# layout starts from revision B's floorplan, scripts and closure stage, with
-# the revision's own slices (grade_c/slices.tcl).
+# $(GRADE_C_SRC). Its model is release 2.1's, and its bench release 2.1's
+# with one run added (grade_c/tb.patch). The layout starts from revision B's
+# floorplan, scripts and closure stage, with the revision's own slices
+# (grade_c/slices.tcl).
 
 GRADE_C_DIR := $(BUILD)/grade_c
 GRADE_C_SRC := $(GRADE_C_DIR)/src
-GRADE_C_PATCHES := $(GRADE_B_PATCHES) grade_c/rtl.patch
+GRADE_C_PATCHES := $(GRADE_B_PATCHES) grade_c/rtl.patch grade_c/tb.patch
 GRADE_C_RTL := $(addprefix $(GRADE_C_SRC)/,$(RTL))
 GRADE_C_CHECK_BENCH := $(addprefix $(GRADE_C_SRC)/,$(BENCH))
 GRADE_C_BENCH := $(GRADE_C_CHECK_BENCH) $(GRADE_C_SRC)/tb/synchronizer_jitter.sv
@@ -29,10 +30,12 @@ $(GRADE_C_SRC)/patched: $(GRADE_C_SRC)/inputs.sha256
 .PHONY: grade-c-sources grade-c-sim grade-c-synth
 grade-c-sources: $(GRADE_C_SRC)/patched
 
-# Simulation (release 2.1's runs) and synthesis with revision B's settings
+# Simulation (release 2.1's runs and the select copies' run) and synthesis
+# with revision B's settings
+GRADE_C_COPIES_RUN := +test=select_copies,+seed=1,$(call SIM_DEFINE,RTL_DEPOSITS)
 grade-c-sim: $(GRADE_C_SRC)/patched
 	$(MAKE) --no-print-directory sim RTL="$(GRADE_C_RTL)" BENCH="$(GRADE_C_BENCH)" \
-		SIM_DIR=$(GRADE_C_DIR)/sim SIM_TESTS="$(PING_SIM_TESTS)"
+		SIM_DIR=$(GRADE_C_DIR)/sim SIM_RUNS="$(foreach test,$(PING_SIM_TESTS),+test=$(test),+seed=1) $(GRADE_C_COPIES_RUN)"
 
 grade-c-synth: $(GRADE_C_SRC)/patched
 	$(MAKE) --no-print-directory synth RTL="$(GRADE_C_RTL)" SYNTH_DIR=$(GRADE_C_SYNTH_DIR) SDC=$(GRADE_SDC) \
@@ -159,3 +162,4 @@ grade-c-picture: $(GRADE_C_LAYOUT_DIR)/final.def grade_c/picture.tcl
 	PICTURE_DEF=$(GRADE_C_LAYOUT_DIR)/final.def PICTURE_PNG=doc/images/revision_c.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit -log $(GRADE_C_LAYOUT_DIR)/picture_readme.log grade_c/picture.tcl
 include grade_c/line_mutants.mk
+include grade_c/select_copies.mk

@@ -131,7 +131,8 @@ collect grade-b-signoff-sources
 
 # Revision C: its sources, a new layout through detailed routing, the
 # slack gate, constraints and taps, equivalence with its RTL, and with
-# release 2.2's (the netlists with the windows cut, and the lane proof)
+# release 2.2's (the netlists with the windows cut, and the lane proof),
+# the line mutants and the select copies' run
 begin grade-c-signoff-sources taskset -c 11-14 signoff run signoff/bottom_tracker_170c.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/grade_c_sources -j 4
 step grade-c-route make grade-c-route
@@ -141,6 +142,7 @@ step grade-c-early signoff run signoff/bottom_tracker_170c.toml --early build/gr
 step grade-c-equivalence make grade-c-equivalence
 step grade-c-window-equivalence make grade-c-window-equivalence PROOF_CPUS=0-7
 step grade-c-line-mutants make grade-c-line-mutants
+step grade-c-select-copies make grade-c-select-copies
 collect grade-c-lane-proof
 collect grade-c-signoff-sources
 
