@@ -65,12 +65,13 @@ Port               Dir   Width     Clock   Function
 Streams
 -------
 
-Both streams follow AXI4-Stream. ``bf_tready`` is low while the core is
-in reset, and from the beat after a ping's last beat until that ping's
-last record has been accepted. ``rec_tvalid`` is low in reset. A record,
+Both streams follow AXI4-Stream. ``bf_tready`` is low while the core is in
+reset, and from the beat after a ping's last beat until that ping's last
+record has been accepted. It is high again from the ``clk`` edge after the
+one that accepts that record. ``rec_tvalid`` is low in reset. A record,
 once valid, is held until accepted. Backpressure on ``rec_tready`` stalls
-the whole vote. Beat framing and the dropping of beats after a ping without
-``bf_tlast`` are given in the Specification, Beam grid and ping.
+the whole vote. Beat framing and the dropping of beats after a ping
+without ``bf_tlast`` are given in the Specification, Beam grid and ping.
 
 Record format
 ~~~~~~~~~~~~~
@@ -147,10 +148,10 @@ The slave follows AHB-Lite. A transfer is taken in its address phase when
 ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Every access is
 treated as a 32-bit word access at ``ahb_addr[7:2]``, whatever
 ``ahb_size`` says. Transfers complete with no wait state, except a read
-whose address phase meets the data phase of a write: that read gets one
-wait state, so that it returns the value after the write, whatever the
-two addresses. ``ahb_resp`` is always OKAY. Addresses that are not in the
-table read as 0 and ignore writes.
+whose address phase meets the data phase of a write to this slave: that
+read gets one wait state, so that it returns the value after the write,
+whatever the two addresses. ``ahb_resp`` is always OKAY. Addresses that
+are not in the table read as 0 and ignore writes.
 
 Registers
 ~~~~~~~~~
@@ -202,7 +203,10 @@ raises the acknowledge. BUSY is high from the APPLY until the fabric sees
 the acknowledge fall. At the first beat of each ping the core copies the
 pending set into its active set, and if a clear was carried since the last
 ping, it starts the clear sweep then. Two sets that both arrive before a
-ping's first beat leave the later one.
+ping's first beat leave the later one, and a clear carried by either still
+acts. Each synchronizer passes a change at the second or third edge of
+its clock, so at the rated clocks BUSY falls at most 9 ``hclk`` cycles
+after the APPLY's data phase.
 
 Events
 ~~~~~~
@@ -212,7 +216,12 @@ is raised at an early ``bf_tlast``, and at the last beat of a ping by
 count when it lacks ``bf_tlast``. OBSTACLE_ALARM is raised when a record
 with an alarming entry is accepted (see Obstacle alarm). An event that
 occurs while its handshake is busy is held and sent once the handshake is
-idle, so two events of a kind that meet are reported as one.
+idle, so two events of a kind that meet are reported as one. At the rated
+clocks an event sets its IRQ_STATUS bit at most 5 ``hclk`` cycles after
+the ``clk`` edge that accepts its record or beat, or at most 15 when it
+waits for a busy handshake. From release 1.1, PING_DONE also waits until
+the fabric has taken every alarm of its ping, and is set at most 20
+``hclk`` cycles after the ``clk`` edge that accepts the last record.
 
 Obstacle alarm
 ~~~~~~~~~~~~~~
@@ -290,8 +299,10 @@ Clear sweep against the vote                The sweep runs during detection; the
 Host clear requested during a vote          Waits for the next ping's first beat
 APPLY against a handshake in flight         APPLY ignored, APPLY_IGNORED set
 Settings arriving during a ping             Used from the next ping's first beat
+Two sets before one ping's first beat       The later set is used, and a clear carried by
+                                            either acts at that beat
 IRQ_STATUS clear against an event           Event wins
-Read after a write on the bus               One wait state; the read sees the write
+Read after a write to this slave            One wait state; the read sees the write
 Event against a reset of either side        Can be lost, never created or repeated
 Alarm against PING_DONE                     Every alarm of a ping that a reset did not
                                             lose is set in IRQ_STATUS no later than that
