@@ -366,7 +366,9 @@ tree of c9e729f (the same sources as release 2.3, 93c2dbf), stopped after
 164 s at the same point. The error now adds that Yosys drops delays and
 that a module which needs them goes under ``[[mutants.keep]]``; no module
 of the design has delays, and keeping a module out of the draw would take
-its mutants away, so the configuration was not changed.
+its mutants away, so the configuration was not changed. The last try,
+on 2026-12-25 with ``-j 4`` on the working tree of a830146, stopped after
+173 s at the same point with the same message.
 
 The 170 MHz grade
 -----------------
