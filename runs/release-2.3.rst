@@ -1,15 +1,131 @@
 Release 2.3
 ===========
 
-Release 2.3 is commit 93c2dbf: revision C of the 170 MHz grade, release
+Release 2.3 is commit a830146: revision C of the 170 MHz grade, release
 2.2's function with each lane's window kept as two delay lines, with the
 same pins and outline (Specification, Revision C; runs/closure-170c.rst).
-Its sources, scripts, settings and layout are those of 6b007db, on which
-the revision was first signed off (the runs below); 93c2dbf changes only
-the Makefile's rule for content stamps, so that two makes that refresh the
-same stamp at once (CI's lane proof beside revision B's layout) no longer
-meet on one scratch file (section CI). The commits after 93c2dbf change
-documents and records only.
+Its layout is that of grade-c-6, made by commit cf5557e and signed off on
+6b007db and on 93c2dbf (the runs below). a830146 changes the assertion of
+the rotation select copies and adds a bench run (section Select copies'
+assertion). Synthesis gives the same netlist byte for byte, so the layout
+is unchanged. The commits after a830146 change documents and records
+only. 93c2dbf changed only the Makefile's rule for content stamps, so that
+two makes that refresh the same stamp at once (CI's lane proof beside
+revision B's layout) no longer meet on one scratch file (section CI).
+
+Select copies' assertion
+------------------------
+
+From a power-up state in which the six select copies
+(``u_window.rotation_copy``) and their original
+(``u_sequencer.read_rotation[1]``) differ, all six ``a_rotation_copy``
+instances failed at the first rising edge of the vote pipeline's gated
+clock, about ten ``clk`` cycles after a ping's last beat. None of these
+registers has a reset, and the pipeline clock is gated off from power-up
+until the first vote, so at that edge they still hold their power-up
+values, and the assertion compared them there. The records were right:
+the column loaded at that edge comes before the vote's first read and
+enters no window of a valid centre. The ``===`` comparison passed only in
+a simulation that starts both at X.
+
+The fix, in release 2.3's sources (``grade_c/rtl.patch``), starts each
+attempt at a pipeline clock and checks at the next one (``1'b1 |=>``),
+with no disable, so the copies are checked in every cycle after their
+first load and through every reset. Release 2.2's sources keep their
+assertion. The bench's new run ``select_copies`` (``grade_c/tb.patch``)
+deposits copies of 1, 2, 3, 1, 2 and 3 against an original of 0 before
+its resets and votes one ping of N = 64 with the assertions on.
+
+================================================= ================ ================
+Run (simulator, working tree)                     Release 2.2's    Release 2.3's
+                                                  sources          sources
+================================================= ================ ================
+``select_copies``                                 fails, 6         passes, 1,024
+                                                  assertions at    records right
+                                                  53,589.8 ns,
+                                                  records right
+``select_copies``, copy [2][1] with its bits      n/a              fails at that
+swapped                                                            copy's assertion
+``stalls`` from 32 random two-state starts of     32 of 32 fail    32 of 32 pass
+the window and the sequencer                      at the copies,
+                                                  records right
+================================================= ================ ================
+
+``make grade-c-select-copies`` runs the first three cells. ``make
+grade-c-sim`` passes all twenty runs. The synthesized netlist of the
+mended sources equals that of 93c2dbf byte for byte (sha256
+ecb0fae8b3fd75e39d19b6fc30c5892fa0f3aee29dd29a84e0138b6ead24c65a), so
+release 2.3's routed netlist stands. A random two-state start of the
+whole design also fires ``a_line_index_one_hot`` at 9,675 ns, because the
+simulator never sees the core reset fall where the reset synchronizer
+starts at 0; this is listed in the Verification specification.
+
+The sign-off's source groups (``--only lock,design,bench,coverage,mutants
+-j 4``) on the working tree, with a830146's sources, passed: bench 16 of 16 (the run is
+not among the sign-off's, since its deposit names RTL registers),
+coverage 100% of lines and branches, mutants 90.0% and 95.0% with the
+survivors 3, 9, 14 and 91.
+
+``make signoff`` on a830146, one command
+---------------------------------------
+
+In a clean clone of a830146 (``/var/cache/rel23c``, with no ``build``
+folder at the start), one ``make signoff`` command ran from 19:38:40 to
+23:37:11 on 2026-12-25 and ended with exit 0: 238.5 min. It rebuilt all
+six layouts to their checksums and gave SIGNOFF PASS for all six
+configurations. CI ran beside it from 20:30 to 21:06, and the part times
+below, read from the birth times of each part's first build folder, are
+longer than on 93c2dbf for that reason and for the runs of the working
+tree.
+
+================================================ ========== ========== ===========
+Part                                             Started    Ended      Took
+================================================ ========== ========== ===========
+``signoff-releases``                             19:38:41   20:30:43   52 min
+``signoff-grade``                                20:30:43   21:15:23   45 min
+``signoff-ping-number``                          21:15:23   22:01:32   46 min
+``signoff-grade-b``                              22:01:32   22:47:17   46 min
+``signoff-grade-c``                              22:47:17   23:37:11   50 min
+================================================ ========== ========== ===========
+
+The revision's synthesized netlist has sha256 ecb0fae8..., that of
+93c2dbf, and its routed DEF has grade-c-6's checksum. The mended RTL is
+proved equal to that netlist and the netlist to the routed one, so the
+RTL of a830146 is proved equal to release 2.3's routed netlist. Excerpt
+of the command's log (checksums shortened):
+
+::
+
+    check-release-def: PASS (build/layout/final.def equals the DEF of runs/route-8.def.sha256, sha256 abe21abd...)
+    check-alarm-def: PASS (build/alarm/final.def equals the DEF of runs/eco-1.def.sha256, sha256 720f4afe...)
+    SIGNOFF PASS bottom_tracker_alarm: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS bottom_tracker: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS bottom_tracker_170: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-def: PASS (build/grade/layout/final.def equals the DEF of runs/grade-4.def.sha256, sha256 9ef62e68...)
+    check-ping-number-def: PASS (build/ping_number/final.def equals the DEF of runs/eco-2.def.sha256, sha256 8768e785...)
+    SIGNOFF PASS bottom_tracker_ping_number: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-b-def: PASS (build/grade_b/layout/final.def equals the DEF of runs/grade-b-16.def.sha256, sha256 bb34d7f6...)
+    SIGNOFF PASS bottom_tracker_170b: 31 passed; not applicable: lock, rebuilt, levels
+    check-grade-c-def: PASS (build/grade_c/layout/final.def equals the DEF of runs/grade-c-6.def.sha256, sha256 cc35173b...)
+    equivalence of the RTL and build/grade_c/synth/bottom_tracker.v: PASS
+    equivalence of build/grade_c/synth/bottom_tracker.v and build/grade_c/layout/final.v: PASS
+    lane proof: PASS (by induction; the fixed stream gives peaks in both lists)
+    lane proof fault: PASS (lines of 14 entries break the proof's invariant)
+    grade-c-line-mutants: PASS (8 mutants killed)
+    grade-c-select-copies: PASS
+    macro clock: PASS (12 macros inside 0.295 to 0.558 ns)
+    macro clock routed: PASS (12 macros at slow, window 0.295 to 0.558 ns)
+    ok   func  fast handoff  hold       +0.1137 ns (bar +0.050)
+    ok   func  slow handoff  setup      +0.1692 ns (bar +0.100)
+    kit timing: PASS
+    figures: ... power_mw=66.759 period_ns=5.88 setup_slack_ns=0.19868 hold_slack_ns=0.13005 ...
+    SIGNOFF PASS bottom_tracker_170c: 31 passed; not applicable: lock, rebuilt, levels
+    PASS: every input of the revision at or below a CAR of 50
+
+The sign-off figures of every configuration equal those of the run on
+93c2dbf below, and each grade's hand-off parasitics equal its sign-off
+run's apart from ``*DATE``. The lock check is not applicable in the
+clone, since no master copy of the lock stands beside it.
 
 Sign-off runs
 -------------
@@ -201,6 +317,25 @@ Release runs in the clones
 
 ``signoff run signoff/bottom_tracker_170c.toml --release -j 12 --out
 build/signoff/grade_c_release``, on cores 0 to 13, ran on the clone's
+build of a830146 after its ``make signoff`` command had ended, from
+23:37:30 to 23:59:08 on 2026-12-25 (22 min, exit 0):
+
+::
+
+    PASS  rtl          7 of 7 items passed, 714 s
+    PASS  mutants      2 of 2 items passed, 731 s
+    PASS  lvs          11 of 11 items passed, 768 s
+    PASS  drc          3 of 3 items passed, 801 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 486 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=66.759 period_ns=5.88 setup_slack_ns=0.19868 hold_slack_ns=0.13005 ...
+    SIGNOFF PASS bottom_tracker_170c: 31 passed; not applicable: lock, rebuilt, levels
+
+Earlier release runs, on the builds of 93c2dbf and 6b007db:
+
+``signoff run signoff/bottom_tracker_170c.toml --release -j 12 --out
+build/signoff/grade_c_release``, on cores 0 to 13, ran on the clone's
 build of 93c2dbf after its ``make signoff`` command had ended, from
 10:50:12 to 11:14:26 on 2026-12-25 (24 min, exit 0):
 
@@ -264,3 +399,15 @@ alone on the machine. A first try of it, started with an emptied
 environment rather than only an empty ``HOME``, failed at synthesis since
 the kit's location variable was unset; it was stopped, and it says
 nothing about the project.
+
+``.ci/run`` with an empty ``HOME``, in a clean clone of 2de8ee2 (a830146
+with documents changed), passed 44 of 44 steps in 2,106 s (35 min,
+20:30:54 to 21:06:00 on 2026-12-25), beside the ``make signoff`` command
+on a830146 below. The new step is ``grade-c-select-copies``:
+
+::
+
+    === grade-c-select-copies
+    PASS grade-c-select-copies
+    ...
+    44 passed, 0 failed
